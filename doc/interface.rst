@@ -649,8 +649,10 @@ the core.
 which ``rst_n`` is sampled low, and stay low while it is. A transfer offered at
 that edge is not taken, because the reset is not high there. Let edge R be the
 first edge of ``clk`` at which ``rst_n`` is sampled high again. ``evt_ready``
-rises at edge R, so the first event can be accepted at edge R+1. The receive
-engine's R2T credits return to 16 with the same reset.
+rises at edge R, so the first event can be accepted at edge R+1. ``evt_credit``
+is low while ``rst_n`` is sampled low, and credit returns still pending at the
+reset are dropped, because the receive engine's R2T credits return to 16 with
+the same reset.
 
 The two sides of the doorbell FIFO clear their pointers together, through a
 request and acknowledge handshake across the clock boundary, so neither side

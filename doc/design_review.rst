@@ -1,0 +1,261 @@
+Coyote-TXS design review
+========================
+
+The plan of Coyote-TXS was reviewed against its requirements before design
+work began. Each finding is a concrete case, worked through the plan, that
+fails. Each was fixed in the plan or settled by a rule of the interface. The
+last column names the testbench run or flow step that covers the case, whose
+result is recorded in the run records.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a descriptor FIFO of 4, ``desc_ready`` low and three entries
+       full, a configuration read takes the last entry just before a granted
+       build reaches P3. The build's descriptor has no room after ``snd_nxt``
+       has moved, which leaves a hole in the TCP stream.
+     - serious
+     - An operation that pushes a descriptor reserves its entry before it
+       issues. A configuration read waits in the ingress buffer while no entry
+       is free.
+     - ``backpressure``
+   * - 2
+     - Minimum capsules at 200 million a second, each with a completion, an
+       ACK for every two and a doorbell for every eight, need 1.625 other
+       operations per descriptor. With one slot in four left for them the
+       rate falls to about 5.25 cycles per descriptor.
+     - serious
+     - SQ head, tail and credit are held in flops in the eligibility array,
+       so doorbells and completions take no pipeline slot. ACK, R2T and
+       configuration events are limited to one per four cycles at full rate.
+     - ``workload``
+   * - 3
+     - QP 5 has two large writes outstanding, and the target sends a legal
+       R2T for the second while the first burst is open. Dropping it stalls
+       the command until the host times out. Holding the event port instead
+       deadlocks behind the ACKs that the first burst needs.
+     - serious
+     - A shared wait queue of 16 R2Ts in flops, oldest first for each QP,
+       loaded by the build that ends a burst. The plan's hold at ingress was
+       later replaced by R2T credits (later cases 1 and 4).
+     - ``r2t``
+   * - 4
+     - QP 7 builds in cycles 0, 4 and 8. An ACK for QP 9 accepted in cycle 2
+       loses cycle 3 to the build's write and cycle 4 to the next build, and
+       is eligible in cycle 9, seven cycles after it was accepted.
+     - minor
+     - An event that has waited one cycle goes ahead of a build, and grants
+       are paced from the previous grant, not from its issue. The worst case
+       is six cycles.
+     - ``latency``
+   * - 5
+     - Both doorbell FIFO pointers are at 5 (empty). A doorbell reset clears
+       the write pointer to 0, which changes three Gray bits at once, so the
+       core side can pop stale entries. A stale tail then makes many slots
+       look posted, and commands go out under IDs still in use.
+     - serious
+     - Neither side clears its pointer alone. A side in reset freezes it and
+       holds a request until the other side acknowledges, so a one-cycle reset
+       is seen. Both pointers clear together while ``db_ready`` is low.
+     - ``doorbell_reset``, ``core_reset``
+   * - 6
+     - QP 9 is idle with head and tail at 20. The host rings tail 21 and
+       ``db_rst_n`` falls while the doorbell crosses. If the reset discards
+       it, no later doorbell comes and the command waits for the host's
+       timeout.
+     - serious
+     - After a doorbell reset the core first takes each doorbell accepted
+       before it. After a core reset the FIFO is discarded because all QPs
+       are disabled, and the host rings again after enabling them.
+     - ``doorbell_reset``
+   * - 7
+     - With a buffer of 8 KiB, an R2T for command 5 at offset 4096 and length
+       8192 makes the last PDUs address command 6's data. A command ID at or
+       above the SQ size leaves the QP's buffers, and 0xFFFFF000 + 0x2000
+       wraps a 32-bit check.
+     - serious
+     - The R2T is checked with a 33-bit ``offset + length`` against the
+       buffer length, a command ID below ``sq_size`` and a nonzero length. A
+       failing R2T sets sticky error flags and is dropped.
+     - ``r2t``
+   * - 8
+     - Software rewrites a context slice that it read earlier to change one
+       setting. Builds have advanced ``snd_nxt`` since, so the write restores
+       the old value and PDUs reuse sequence numbers.
+     - serious
+     - Configuration writes carry byte enables, P2 merges them onto the
+       forwarded record, and fields are byte-aligned.
+     - ``config``
+   * - 9
+     - An eligibility group's clock gate enabled only by its write strobe
+       stops the clock during reset. The enables are never cleared, so QPs
+       stay enabled after a core reset.
+     - minor
+     - Each clock gate's enable includes the reset.
+     - ``core_reset``, four-state reset simulation
+   * - 10
+     - ``evt_ready`` is registered, so at the edge where ``rst_n`` is first
+       sampled low it is still high. A transfer offered there looks accepted
+       and is lost.
+     - minor
+     - A transfer needs its domain's reset high at the sampling edge
+       (Coyote-TXS interface, section Ports).
+     - ``core_reset``, ``doorbell_reset``
+   * - 11
+     - A disable of QP 3 is in P3 in cycle 3 while a stale grant issued a
+       build for QP 3 in cycle 2. The build sends a descriptor for a disabled
+       QP.
+     - minor
+     - A build reads the QP's enable and queue state in P2 and becomes a null
+       build.
+     - ``qp_reuse``
+   * - 12
+     - A split minimum above MAXH2CDATA turns every grant for the QP into a
+       null build, and a class weight of 0 has no defined behaviour.
+     - minor
+     - A write that leaves an enabled QP's context contradictory, an enable
+       of such a context and a weight of 0 are rejected and flagged.
+     - ``config``
+   * - 13
+     - The macro row is 189.8 um wide. A 2:1 core at 53% is that wide only
+       with at least about 3,900 um2 of cells (about 32,000 cells), and a gap
+       under 14 um beside a macro gets no taps.
+     - minor
+     - The limit is stated, short gaps are blocked, and spare width goes into
+       the channels or one end. A smaller design gets a new floorplan, not a
+       lower utilization.
+     - synthesis cell area, floorplan check
+   * - 14
+     - The P2 eligibility terms as a chain of adders (window-limited length,
+       minimum with the remainder, header and split minimum, compare) are
+       about 55 gate levels, 1.35 ns at the slow corner.
+     - minor
+     - Each check is one carry-save compare, about 800 ps.
+     - placed timing at the slow corner
+   * - 15
+     - The kit's model of ``fakeram_256x64`` ORs written data into the word,
+       so a simulation with it reads wrong data.
+     - minor
+     - The project's own model, with the same ports, is used in all
+       simulations.
+     - each testbench run, gate-level simulation
+
+Later reading of the plan
+-------------------------
+
+A later reading of the plan, with the same method, found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - QP 5 has a burst open and its window closed. Sixteen more R2Ts for QP
+       5 fill the wait queue, and the next one is held at the event port. The
+       ACK behind it, which would open the window, is never accepted, so no
+       build ends the burst and the block hangs.
+     - serious
+     - R2T credits. The block never holds an R2T at ingress, and the receive
+       engine sends other events past the R2Ts that it keeps.
+     - ``r2t``
+   * - 2
+     - QP 3 is closed with a burst open and two R2Ts waiting, and is reused
+       for a new connection. The old R2Ts are built as H2CData PDUs of the new
+       connection, and the old SQ head, tail and credit miscount its
+       commands.
+     - serious
+     - Enable and disable operations on the QP control word (Coyote-TXS
+       interface, section QP control and queue state). A disable clears the
+       QP's state and R2T entry and deletes its waiting R2Ts. An enable checks
+       the context and starts from a clean queue state.
+     - ``qp_reuse``
+   * - 3
+     - ``sq_size`` is 4 and ``credit_init`` 3, with commands in slots 0, 1 and
+       2 outstanding. The completion of slot 2 comes first, the host posts to
+       slot 3, that completes too, and the next post goes to slot 0 while its
+       first command is still outstanding. Two commands then share command
+       ID 0.
+     - serious
+     - None in the block, because a completion carries only a count. The host
+       must not post to a slot, or reuse its buffer, until that slot's
+       previous command has completed (Coyote-TXS interface, section
+       Completion).
+     - ``ordering``, ``random`` (out-of-order completions)
+   * - 4
+     - The wait queue holds 15 R2Ts when two R2Ts for busy QPs are already in
+       the pipeline. Each saw a free entry at ingress, so the second finds the
+       queue full in P3.
+     - serious
+     - R2T credits. At most 16 R2Ts are held in the pipeline and the wait
+       queue together.
+     - ``r2t``
+   * - 5
+     - QP 7 alone requests the R2T class, with a burst of one PDU, while the
+       command class is busy. The next grant is resolved from requests
+       sampled before QP 7's build updates it, picks QP 7 again and becomes a
+       null build, so that four-cycle slot sends nothing. With short bursts
+       the rate falls below one descriptor in four cycles.
+     - serious
+     - The in-flight mask. A granted QP is masked in its class until its
+       build's P3, unless its more bit says at least two more PDUs are ready.
+     - ``workload``
+
+Review of the R2T credit change
+-------------------------------
+
+Adding ``evt_credit`` changed the architecture, so the change was reviewed in
+the same way, by the cases below. None of them shows a fault in the design.
+The last one asks for a constraint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - Credits at 0. QP 5 has a burst open, its window closed and 16 R2Ts
+       waiting. The receive engine keeps a seventeenth R2T and sends the ACK
+       that opens the window.
+     - The ACK is accepted, since no R2T is held at ingress. Builds run the
+       burst, the last one loads the oldest waiting R2T and returns its
+       credit, and the kept R2T is then sent.
+     - ``r2t``
+   * - A disable deletes 16 waiting R2Ts at once.
+     - Their credits are returned one a cycle, oldest first, over 16 cycles.
+       ``STATUS`` shows the credits in use meanwhile.
+     - ``qp_reuse``
+   * - A core reset with credit returns pending.
+     - ``evt_credit`` is low during the reset, the pending returns are
+       dropped, and both sides start again from 16 credits. The receive
+       engine's count must be reset with the block's core reset.
+     - ``core_reset``
+   * - An R2T sent with no credit left.
+     - It is dropped and sets bit 3 of ``ERROR``, and the wait queue is not
+       touched.
+     - ``r2t``
+   * - South-edge pin count.
+     - The edge grows from 388 to 389 pins, with ``evt_credit`` third from
+       the west in the transmit engine's order. A 210 um edge has about 4,400
+       M5 tracks, so the pins take under a tenth of them.
+     - floorplan check
+   * - Timing of ``evt_credit``.
+     - It leaves a register with the 625 ps output budget of the other
+       core-clock outputs. The sign-off limits do not yet list it among those
+       outputs, so the functional constraints must give it that budget.
+     - placed timing at the slow corner

@@ -1,0 +1,681 @@
+Coyote-TXS specification
+========================
+
+Coyote-TXS schedules the transmit work of 256 NVMe/TCP queue pairs (QPs) onto
+one 200 Gb/s port. Each QP is one TCP connection to a target. The host posts
+commands to the QP's submission queue (SQ) and rings a doorbell with the new SQ
+tail. The TCP receive engine passes on the target's ACKs, R2Ts and completions
+as events. From these the block keeps, for each QP, whether its next PDU may
+be sent, picks one eligible QP every four cycles and sends the transmit engine
+a descriptor for a command capsule or an H2CData PDU.
+
+The block is one flat level, ``coyote_txs``, of about 50,000 cells (estimate)
+and eight ``fakeram_256x64`` macros on ASAP7. It runs on a core clock ``clk`` at
+800 MHz and a doorbell clock ``db_clk`` at 500 MHz. The ports, formats and
+registers that you see from outside are defined in Coyote-TXS interface.
+
+Operation
+---------
+
+To bring up a QP you write its connection context and command data context
+with configuration writes, then enable it through its QP control word. From
+then on you ring its doorbell whenever you post commands. The QP requests the
+command class while it has a posted command, queue-depth credit and a send
+window that covers a capsule. It requests the R2T class while an R2T burst is
+open and the window covers the next H2CData PDU.
+
+The arbiter grants one QP and class at a time. Each grant becomes a build in
+the context pipeline, which sends the descriptor and advances the QP's
+sequence number, SQ head, credit and burst. ACKs move the window, completions
+return credit and R2Ts open bursts. The block only schedules and describes
+PDUs. The transmit engine fetches the data and sends the segments.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Module
+     - Unit
+     - Contents
+   * - ``coyote_txs``
+     - top
+     - wiring and the eight SRAM wrappers
+   * - ``txs_pkg``
+     - package
+     - sizes, field positions, class codes
+   * - ``txs_event_ingress``
+     - event ingress
+     - two-entry skid buffer, decode, completions to the queue state
+   * - ``txs_doorbell_fifo``
+     - doorbell crossing
+     - 8 x 64 asynchronous FIFO with Gray pointers and the reset handshake
+   * - ``txs_context_pipe``
+     - context pipeline
+     - issue, SRAM access, forwarding, sequence arithmetic, P3 updates
+   * - ``txs_pdu_builder``
+     - PDU builder
+     - PDU length and descriptor fields of a build
+   * - ``txs_r2t_wait``
+     - R2T wait queue
+     - 16 waiting R2Ts in flops, oldest first for each QP
+   * - ``txs_eligibility``
+     - eligibility array
+     - enable, SQ head, SQ tail, credit and four request terms for each QP,
+       doorbell and completion merge, trace port
+   * - ``txs_arbiter``
+     - arbiter
+     - two 256-way round robins, class weights, grant pacing, in-flight mask
+   * - ``txs_descriptor_fifo``
+     - descriptor FIFO
+     - ``DESC_FIFO_DEPTH`` entries of 256 bits
+   * - ``txs_config``
+     - global registers
+     - ``CLASS_WEIGHT``, ``ERROR``, ``STATUS``
+   * - ``txs_sram``
+     - SRAM wrapper
+     - one ``fakeram_256x64``
+   * - ``txs_clock_gate``
+     - clock gate
+     - one ``ICGx*`` cell with its test enable on ``scan_en``
+   * - ``txs_synchronizer``
+     - synchronizer
+     - two flops
+
+``DESC_FIFO_DEPTH`` is 6. Any depth from 4 to 7 gives the same throughput,
+because a build is paced at one in four cycles and each push reserves its
+entry before it issues.
+
+Context pipeline
+----------------
+
+Each operation on a QP is one pass through a four-stage pipeline. An
+operation is an ACK, an R2T, a configuration access or a build granted by the
+arbiter. Doorbells and completions do not use the pipeline. They update the
+queue state in the eligibility array directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - P0
+     - choose one operation, drive the address and ``ce_in`` of all eight
+       macros
+   * - P1
+     - register the read data, or the P3 write data of an older operation on
+       the same QP
+   * - P2
+     - window and R2T checks, PDU fields, eligibility terms, configuration
+       merge, read of the QP's queue state from the eligibility array
+   * - P3
+     - write the changed macros, update the eligibility array, push the
+       descriptor, return R2T credits
+
+Issue rules
+~~~~~~~~~~~
+
+A macro has one port, so it can read or write in a cycle but not both. P0
+keeps two rules:
+
+1. It does not issue in a cycle in which an older operation is in P3 and writes
+   a macro.
+2. It does not issue for the QP of the operation issued in the cycle before.
+
+Under these rules an operation in P1 can miss only one write to its own
+record, that of the operation issued two cycles earlier, which is in P3 at the
+same time. This is the single forwarding source. P1 compares its QP with the
+QP of the operation in P3 and, for each macro word that P3 writes, takes the
+write data in place of the read data. The compare and select cover all eight
+words. Rule 2 also makes sure that no older operation on the same QP is in P3
+while P2 reads the eligibility array.
+
+Two events on one QP in consecutive cycles therefore cost one or two idle
+cycles.
+
+Slots, builds and events
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation that writes takes its P0 cycle and its P3 cycle, and rule 1 lets
+no other operation issue in the second. The pipeline therefore sustains one
+operation in two cycles, and in four cycles one slot goes to a build and one
+to an event. When P0 may issue it takes, in this order:
+
+1. an event that has waited one cycle or more,
+2. the granted build,
+3. a new event.
+
+A build or a configuration read issues only if it can reserve a descriptor
+FIFO entry in the same cycle, so P3 cannot meet a full FIFO. A configuration
+read waits in the ingress buffer, and a build waits in the arbiter.
+
+A build checks eligibility again in P2, on the forwarded record and on the
+QP's enable and queue state. When the QP has run out of work or has been
+disabled, the build becomes a null build. It sends no descriptor, uses no
+class weight and releases its FIFO entry.
+
+Arbiter and grant pacing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter registers the 256 request bits of each class, resolves 16 groups of
+16 QPs in the next cycle and the group and class in the one after, and
+registers the grant. It grants at most once in four cycles. The next grant may
+appear four cycles after the previous one appeared, or in the cycle after the
+previous one was taken if that is later. Pacing from the grant rather than
+from its issue lets a build that lost a cycle to an event catch up, so the
+descriptor rate does not fall.
+
+Requests lag a build by a few cycles. To avoid stale grants, a QP granted in a
+class is masked in that class until its build reaches P3, unless the QP's more
+bit for that class says that at least two more PDUs are ready. With two builds
+of one QP in flight in a class, the QP is masked there anyway. The more bits
+are written by P3 together with the request terms. One QP alone can therefore
+stream one descriptor every four cycles, and a QP with one PDU left does not
+earn a second grant that could only become a null build.
+
+Event-to-eligible loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+An R2T or ACK accepted at the port must make its QP eligible within six core
+cycles when nothing else contends. Eligible means that the arbiter has
+sampled the raised request. The testbench measures this at the trace port
+(Coyote-TXS interface, section Eligibility trace). For an R2T, the loop
+applies when the QP's R2T table entry is free.
+
+In the table below, cycle n ends at ``clk`` edge n, and the event is accepted
+at edge 0. The left column is an idle block. The other two show the same ACK
+beside QP 7, which streams builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Cycle
+     - Idle block, ACK for QP 9
+     - Beside QP 7, ACK for QP 9
+     - Builds for QP 7
+   * - 0
+     - accepted at edge 0
+     - accepted at edge 0
+     - grant waiting
+   * - 1
+     - P0
+     - waits, the build goes first
+     - P0
+   * - 2
+     - P1
+     - P0, it has waited
+     - P1
+   * - 3
+     - P2
+     - P1
+     - P2
+   * - 4
+     - P3, eligibility written at edge 4
+     - P2
+     - P3, blocks issue
+   * - 5
+     - request and ``elig_valid`` high, sampled at edge 5
+     - P3
+     - waits, the ACK is in P3
+   * - 6
+     -
+     - request and ``elig_valid`` high, sampled at edge 6
+     - P0 of the next build
+
+The idle block takes five cycles and keeps one in reserve. In the other phase
+of the stream, the build's P3 takes cycle 1 instead. The ACK then waits one
+cycle and goes ahead of the next build in cycle 2, with the same result of
+six cycles. No stage can be added to this loop, so a long path on it is fixed
+by restructuring logic or moving cells.
+
+Throughput and traffic mix
+--------------------------
+
+At 800 MHz one descriptor every four cycles is 200 million descriptors per
+second. This is the throughput target, and the testbench measures it as
+cycles per descriptor.
+
+The target assumes this traffic. ACK, R2T and configuration events together
+arrive at most once per four cycles while descriptors stream at full rate,
+because four cycles hold two pipeline slots and a build takes one of them.
+The receive engine keeps within this by coalescing ACKs, which are cumulative.
+Doorbells and completions are outside this budget because they do not use the
+pipeline. The doorbell FIFO delivers up to one doorbell a cycle, and a
+completion is applied as it leaves the ingress buffer.
+
+Minimum command capsules fit at 200 Gb/s. A command capsule PDU is at least
+72 bytes, an 8-byte header and a 64-byte command. Sent in a TCP segment of its
+own, it adds at least 40 bytes of IPv4 and TCP headers and 38 bytes of
+Ethernet header, frame check, preamble and gap, 150 bytes in all. At 200 Gb/s
+that is 6.0 ns on the wire, against 5.0 ns for four core cycles. The figure
+rests on one capsule per segment. If the transmit engine packs several
+capsules into a segment, the port can take capsules faster than the block
+sends them.
+
+R2T bound
+---------
+
+The block never holds an R2T at ingress. Instead the receive engine holds 16
+R2T credits, spends one on each R2T event and gets one back in each cycle in
+which ``evt_credit`` is high. A credit comes back when its R2T is rejected,
+goes straight into the R2T table or leaves the wait queue. At most 16 R2Ts are
+therefore held in the pipeline and the wait queue together. The wait queue has
+16 entries, so it cannot overflow even while R2Ts are in the pipeline, and
+ACKs and completions behind a withheld R2T always make progress.
+
+The exact rule and the error for an R2T beyond the credits are in Coyote-TXS
+interface, section R2T. Returns are sent one a cycle, oldest first, so a
+disable that deletes several waiting R2Ts returns their credits over as many
+cycles. The chip integration team gets this bound as a rule for the receive
+engine (Coyote-TXS integration notes, section Rules for the neighbours).
+
+Memories
+--------
+
+Each QP has a record of 512 bits in eight 64-bit words, one in each macro. All
+macros are addressed by the QP number, and P0 reads all eight, so an
+operation sees the whole record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Instance
+     - Macro index
+     - Word
+   * - ``u_sram_conn0`` to ``u_sram_conn3``
+     - 0 to 3
+     - connection context, slices 0 to 3
+   * - ``u_sram_r2t0``, ``u_sram_r2t1``
+     - 4, 5
+     - R2T table, words 0 and 1
+   * - ``u_sram_cmd0``, ``u_sram_cmd1``
+     - 6, 7
+     - command data context, words 0 and 1
+
+The memories were first planned as four 256x128 macros. That macro has been
+withdrawn from the memory release, so each one becomes a pair of 256x64
+macros that share address, ``ce_in`` and ``we_in`` and hold 64 bits each. The
+pair has the same one-cycle latency and one access per cycle, so the pipeline
+is unchanged. No netlist may contain a 256x128 instance, and the flow's macro
+set must leave that shape out.
+
+The macro is 16.72 um wide and 42 um tall. All its signal pins are on M4 along
+one 42 um side, and it blocks M1 to M4. Its read data is undefined in a cycle
+after one with ``ce_in`` low, so P1 registers it in the cycle it appears. Its
+contents are undefined after reset, which is why the QP enables are held in
+flops. The kit's behavioural model ORs new data into a word on a write, so the
+project's own model in ``model/fakeram_256x64.v``, with the same ports, is used
+in all simulations.
+
+Resets
+------
+
+Each clock domain resets alone, and both resets are synchronous and active
+low. What each reset clears, and the edge at which ``evt_ready`` and
+``db_ready`` rise after it, are given in Coyote-TXS interface, section Resets.
+
+Every clock gate's enable includes the reset, so that a synchronous reset
+reaches gated registers. The doorbell FIFO does not let one side clear its
+pointer alone, because the other side would read a changing Gray pointer as
+new entries. A side in reset freezes its pointer and raises a request that is
+held until the other side acknowledges it through a synchronizer, so even a
+one-cycle reset is seen. Both pointers are then cleared together while
+``db_ready`` is low. A reset of one cycle is enough for either domain.
+
+Clocks and scan
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Registers
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - everything but the doorbell write side
+   * - ``db_clk``
+     - 2.0 ns
+     - 10 ns
+     - doorbell FIFO storage, write pointer, ``db_ready``
+
+The two clocks are asynchronous. The only crossing is the doorbell FIFO, whose
+Gray pointers and reset requests pass through ``txs_synchronizer``. Both
+clocks enter on the west edge. The SRAM clock pins hang on the ``clk``
+register tree, with no separate macro tree.
+
+About 40 integrated clock gates (``ICGx*``, in ``txs_clock_gate``) gate the
+FIFO entries, the pipeline registers and the 16 eligibility groups of 16 QPs.
+Their test enable is ``scan_en``.
+
+The block has full scan with ``SDFH*`` flops in eight chains. Chains 0 to 6
+are on ``clk`` and balanced, and chain 7 is on ``db_clk``. No chain mixes
+clocks or ends on a synchronizer's first stage. The flops are swapped for scan
+flops after the floorplan, and the chains are stitched by location after the
+first global placement.
+
+In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift``, both
+clocks run at 10 ns, ``scan_en`` is left free so that it is timed, and each
+port gets 40% of the period as its budget.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1, sized from the synthesized cell area
+at a starting utilization of 53%, with cells and macros counted over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Size
+     - Value
+     - Derivation
+   * - Macro area
+     - 5,618 um2
+     - 8 x 16.72 x 42 um
+   * - Macro row width
+     - 189.8 um
+     - 8 x 16.72 um + 4 x 14 um channels
+   * - Core at 50,000 cells
+     - about 210 x 105 um
+     - (6,070 + 5,618) / 0.53 = 22,050 um2, assuming 0.12 um2 a cell
+   * - Smallest cell area for the row
+     - about 3,900 um2
+     - 189.8\ :sup:`2` / 2 x 0.53 - 5,618, about 32,000 cells
+
+The eligibility array alone holds 256 x 53 bits of state in scan flops of
+0.36 um2, about 4,900 um2, so the synthesized area is likely to exceed the
+0.12 um2 a cell of the estimate. A larger area only widens the core and leaves
+more spare width in the row. If synthesis comes out below about 3,900 um2, the
+row no longer fits a 2:1 core, and the floorplan is redesigned (for example a
+row held at 189.8 um with a somewhat longer aspect), not by relaxing the
+utilization.
+
+Macro row
+~~~~~~~~~
+
+The eight macros form one row flush with the south core edge. They sit in four
+pairs whose pin edges face a shared channel of at least 14 um, so that the
+channel's rows get taps. Pairs abut back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Pair
+     - West macro, pins east (``MY``)
+     - East macro, pins west (``R0``)
+   * - 1
+     - ``u_sram_r2t0``
+     - ``u_sram_r2t1``
+   * - 2
+     - ``u_sram_conn0``
+     - ``u_sram_conn1``
+   * - 3
+     - ``u_sram_conn2``
+     - ``u_sram_conn3``
+   * - 4
+     - ``u_sram_cmd0``
+     - ``u_sram_cmd1``
+
+This puts the connection slices in the middle for the forwarding compare, the
+R2T table beside the event bus and the command data beside the descriptor
+bus. Spare width widens the four channels alike, rather than leaving two
+narrow ends. A gap of less than 14 um beside a macro is blocked for placement,
+because its rows get no taps.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 75
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4, M6
+     - ``clk``, ``rst_n``, ``db_clk``, ``db_rst_n``, ``db_valid``,
+       ``db_ready``, ``db_data``
+   * - south
+     - M5, M7
+     - event bus on the west part, descriptor bus on the east part, in the
+       transmit engine's pin order (Coyote-TXS integration notes, section
+       South-edge pin order)
+   * - north
+     - M5, M7
+     - ``elig_*``, ``scan_*``
+   * - east
+     -
+     - none
+
+Each edge's pins alternate between its two layers. The south pins are on the
+vertical layers M5 and M7 because M1 to M4 are blocked over the macros. Both
+buses cross the row on M5 and M7 to the ingress registers and the descriptor
+FIFO, which sit just north of the row.
+
+Placement of units
+~~~~~~~~~~~~~~~~~~
+
+The event ingress and the R2T wait queue are placed above the west pairs, and
+the PDU builder and descriptor FIFO above the east pair. The P1 and P2 logic
+sits above the middle pairs, the eligibility array and arbiter in the north
+middle, and the doorbell FIFO at the west edge. The event-to-eligible loop
+runs from the south pins through a context read and a window compare into the
+arbiter, whose grant fans out across the block, so these units are kept in one
+vertical band.
+
+Power grid
+----------
+
+The standard-cell rails are on M1 with M2 over them. Straps run on M5, M6 and
+M7, and M8 and M9 carry power alone. The block's ``VDD`` and ``VSS`` pins are
+its M9 stripes. The macros bring their supplies out as M4 stripes across their
+width, and the M5 straps over the row connect to them.
+
+The static IR drop must stay within 3% of the supply on each rail, with
+3 mW for each SRAM (24 mW for eight) and the logic's power from the workload
+run's activity. The drop is measured from the block's M9 pins, and the chip's
+own drop adds to it (Coyote-TXS integration notes, section Power).
+
+Timing budgets
+--------------
+
+Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at
+FF, with 35 ps of setup and 8 ps of hold uncertainty. LVT is the base flavour,
+RVT may be used, and SLVT is held to 28% of the cells because of its mask
+cost.
+
+The macro has a typical-only timing view (0.7 V, 25 C) with a flat clock to
+output of 218 ps and a setup and hold of 50 ps on its inputs. It is derated by
+10% for the slow corner, to 240 ps, and figures on paths through it are
+estimates. A scan flop (``SDFHx1``) at SS has about 90 ps of clock to output
+and 30 ps of setup. The budgets below are before the OCV derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Path
+     - Left for logic and wire
+     - Derivation (ps)
+   * - macro read data to P1 register
+     - 945 ps
+     - 1,250 - 35 - 240 - 30
+   * - P0 register to macro inputs
+     - 1,075 ps
+     - 1,250 - 35 - 90 - 50
+   * - P2, register to register
+     - 1,095 ps
+     - 1,250 - 35 - 90 - 30
+   * - event inputs to ingress register (560 ps outside)
+     - 625 ps
+     - 1,250 - 35 - 560 - 30
+   * - output register to core-clock output (625 ps outside)
+     - 500 ps
+     - 1,250 - 35 - 625 - 90
+   * - doorbell ports (800 ps outside)
+     - 1,075 ps
+     - 2,000 - 35 - 800 - 90
+   * - hold at macro inputs
+     - at least 58 ps
+     - 50 + 8, beyond the clock skew
+
+Port budgets count from the mean clock arrival at the port registers. The
+macro's hold figure is the same at all corners, so the fast corner needs hold
+buffers on the macro inputs, and these are placed in the channels.
+
+Each window check in P2 is written as one carry-save compare (for example
+``snd_una + snd_wnd - snd_nxt - pdu_overhead - remaining``), not as a chain of
+adders. The chain (window-limited length, minimum with the remainder, header
+and split minimum, then compare) is about 55 gate levels, or 1.35 ns at SS,
+which exceeds the period. The carry-save compare is about 800 ps.
+
+The block is flat, with one level, so there is no hierarchy to time flat
+across.
+
+Verification
+------------
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench ``txs_tb`` drives the ports alone and checks each
+descriptor and read response against the reference model. Its runs are listed
+in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - doorbells, completions, ACKs and R2Ts at the traffic mix above,
+       steady-state rate (``FIGURE cycles_per_descriptor``), activity for power
+   * - ``latency``
+     - R2T and ACK events on an idle block and beside a streaming QP, in both
+       phases of the stream (``FIGURE event_to_eligible_cycles``)
+   * - ``core_reset``
+     - core reset alone in mid-traffic, one-cycle pulses, a transfer at the
+       edge that samples reset, an access in the first cycle after it
+   * - ``doorbell_reset``
+     - the same for the doorbell reset, with the FIFO not empty, and the
+       delivery of all doorbells accepted before it
+   * - ``backpressure``
+     - ``desc_ready`` low, the FIFO one entry from full, a configuration read
+       racing a build
+   * - ``ordering``
+     - events, configuration writes and builds on one QP, out-of-order
+       completions
+   * - ``wrap``
+     - sequence numbers across 2\ :sup:`32`, SQ head and tail across
+       ``sq_size``, credit saturation
+   * - ``r2t``
+     - overlapping R2Ts on one QP and across QPs, a full wait queue, credits
+       at 0 with ACKs behind, each rejected R2T and good traffic after it
+   * - ``config``
+     - writes to a live QP in mid-traffic, contradictory settings, invalid
+       targets, reads of each target
+   * - ``class_weights``
+     - both classes busy at several weights, a class with no request
+   * - ``qp_reuse``
+     - disable of a streaming QP with R2Ts waiting, then reuse for a new
+       connection
+   * - ``random``
+     - random traffic of all kinds (seed 7)
+
+The two figures are held by the goals ``bench_cycles_per_descriptor`` (from
+the workload run) and ``bench_max_event_to_eligible_cycles`` (the maximum over
+the runs that print it) in the specification's limits.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model ``txs_ref_model`` is a SystemVerilog model of Coyote-TXS
+interface at the level of events, doorbells and descriptors. It holds each
+QP's context, queue state, R2T table entry and waiting R2Ts, and the global
+registers. The order in which the block serves eligible QPs is free within the
+rules of Coyote-TXS interface, sections Scheduling and Where requests meet.
+The model therefore follows the QP and class of each descriptor that the block
+sends, checks that the choice was allowed, and predicts all its fields. Within
+one QP the order is checked exactly.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The R2T, window and credit rules and the pipeline's forwarding are also
+checked by small models of their own.
+
+.. include:: model_checking.rst
+
+Sign-off
+--------
+
+The block is signed off by the installed ``signoff`` command with the
+configuration in ``signoff/``, which includes the specification's limits. On
+each landing, CI runs the bench checks, the flow through global placement with
+the early constraint check, and an equivalence check of that netlist against
+the RTL. ``make signoff`` rebuilds the block from a clean checkout to GDS and
+runs the whole command and the project's own checks. The block is signed off
+when one such run gives ``SIGNOFF PASS`` and those checks pass. Until then each
+miss stands in ``signoff/pending`` with its figure.
+
+The project's own checks cover what the command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Covers
+   * - scan shift simulation
+     - a pattern through each chain in ``shift``
+   * - four-state reset simulation
+     - no control output unknown after reset
+   * - floorplan check
+     - utilization, outline, macro row and orientation, blocked gaps, pin
+       sides, routing layers, scan chains
+   * - cell check
+     - SLVT share of the cells, no 256x128 macro in any netlist
+
+Measured results
+----------------
+
+This table is filled from the run records in ``runs/`` as runs complete. A
+figure that no run has produced is not entered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Measured
+   * - cells after synthesis
+     - not yet run
+   * - cell area
+     - not yet run
+   * - core outline and utilization
+     - not yet run
+   * - setup WNS at SS, ``func`` and ``shift``
+     - not yet run
+   * - hold WNS at FF, ``func`` and ``shift``
+     - not yet run
+   * - SLVT share
+     - not yet run
+   * - static IR drop, worst rail
+     - not yet run
+   * - cycles per descriptor
+     - not yet run
+   * - event to eligible, worst run
+     - not yet run
