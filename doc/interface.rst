@@ -659,15 +659,26 @@ request and acknowledge handshake across the clock boundary, so neither side
 ever reads a pointer that the other side cleared alone. ``db_ready`` is low
 while the handshake runs and rises at the ``db_clk`` edge that completes it.
 
+Each crossing of the handshake takes two or three edges of the receiving clock
+in simulation, and one edge more when a synchronizer resolves late. The figures
+below are the simulated ones, and each "at most" figure includes that extra
+edge on every crossing.
+
 - After a doorbell reset, let edge D be the first edge of ``db_clk`` at which
   ``db_rst_n`` is sampled high. The core first takes every doorbell that was
-  accepted before the reset. ``db_ready`` then rises between 4 and 7 ``db_clk``
-  edges after edge D, or after the core has taken the last of those doorbells
-  if that is later.
-- After a core reset, ``db_ready`` falls within 3 ``db_clk`` edges of the
-  first ``clk`` edge at which ``rst_n`` is sampled low. Doorbells accepted
-  until it falls are discarded with the rest. ``db_ready`` rises again between
-  4 and 7 ``db_clk`` edges after edge R.
+  accepted before the reset. ``db_ready`` then rises 4 to 7 ``db_clk`` edges
+  after edge D (at most 10), or 7 edges after the core has taken the last of
+  those doorbells if that is later.
+- After a core reset, ``db_ready`` falls 3 ``db_clk`` edges after the first
+  ``clk`` edge at which ``rst_n`` is sampled low (at most 4). Doorbells
+  accepted until it falls are discarded with the rest. ``db_ready`` rises again
+  4 to 7 ``db_clk`` edges after edge R (at most 10).
+- A second reset of either side that comes within about 5 ``db_clk`` cycles of
+  the end of a handshake starts a new one, and ``db_ready`` rises later.
+
+At power-up, hold ``rst_n`` and ``db_rst_n`` low together for at least 4
+``db_clk`` cycles, so that both sides of the handshake start from a known
+state.
 
 Because a core reset disables every QP and discards waiting doorbells, the host
 rings every QP again after it has enabled it.
