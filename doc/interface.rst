@@ -579,7 +579,8 @@ entry is valid, and the usable window is at least
 when it is enabled, its SQ tail differs from its SQ head, its credit is above
 zero, and the usable window is at least ``capsule_length``.
 
-The arbiter grants at most once in four cycles. Within a class it takes QPs in
+The arbiter grants at most once in four cycles on average and never twice
+within three cycles, so a grant that lost a cycle to an event is made up. Within a class it takes QPs in
 round-robin order. Between classes it gives the R2T class up to its weight in
 grants in a row and then the command class up to its weight, and a class with
 no request gives way at once. A granted QP is not granted again in the same

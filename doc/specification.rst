@@ -162,11 +162,14 @@ Arbiter and grant pacing
 
 The arbiter registers the 256 request bits of each class, resolves 16 groups of
 16 QPs in the next cycle and the group and class in the one after, and
-registers the grant. It grants at most once in four cycles. The next grant may
-appear four cycles after the previous one appeared, or in the cycle after the
-previous one was taken if that is later. Pacing from the grant rather than
-from its issue lets a build that lost a cycle to an event catch up, so the
-descriptor rate does not fall.
+registers the grant. Grants are paced by tokens. One token is added every
+fourth cycle, at most two are held, each grant spends one, and two grants are
+at least three cycles apart. The long-run rate is one grant in four cycles, and
+a build that lost a cycle to an event is made up by the next grant, so the
+descriptor rate does not fall. With a strict four-cycle spacing the pipeline's
+issue rules lose such cycles for good, and the stale-grant case of the
+``class_weights`` run falls below the rate. The three-cycle minimum keeps every grant resolved from requests sampled after the
+previous grant's in-flight mask was set, and at most two grants are in flight.
 
 Requests lag a build by a few cycles. To avoid stale grants, a QP granted in a
 class is masked in that class until its build reaches P3, unless the QP's more
