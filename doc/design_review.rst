@@ -259,3 +259,44 @@ The last one asks for a constraint.
        core-clock outputs. The sign-off limits do not yet list it among those
        outputs, so the functional constraints must give it that budget.
      - placed timing at the slow corner
+
+Review of the issue and pacing changes
+--------------------------------------
+
+Two later changes to the context pipeline and the arbiter were reviewed in the
+same way. P0 now issues at most every other cycle, and an uncontended event
+goes ahead of the granted build. The arbiter paces grants by tokens, one every
+fourth cycle with at most two held and grants at least three cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - With the plan's rules, builds for QP 7 and an ACK for QP 9 issue in
+       consecutive cycles, so their P3 writes block the two slots three
+       cycles later. An ACK beside a streaming QP then reaches the trace at
+       edge 7.
+     - With issues every other cycle, P3 writes fall between issue slots, and
+       the ACK waits at most one cycle. The trace is sampled at edge 6.
+     - ``latency``
+   * - A saturated event stream, with the plan's rule that an event that has
+       waited goes first, takes every slot that a build needs.
+     - Only an uncontended event goes ahead of a build, so builds keep one slot
+       in four cycles. Contended events can take longer than six cycles,
+       which the bound allows.
+     - ``workload``, ``class_weights``
+   * - A build loses a cycle to an event, and the strict four-cycle grant
+       spacing never recovers it.
+     - The held token lets the next grant follow after three cycles, and the
+       long-run rate stays one grant in four cycles. At most two grants are in
+       flight, which an assertion in the arbiter checks.
+     - ``class_weights``
+   * - A QP-control read and a completion for the same QP close together in
+       the stream.
+     - Completions wait in the ingress buffer while a QP-control access is in
+       P1 to P3, so the read returns the credit with exactly the completions
+       that came before it.
+     - ``backpressure``

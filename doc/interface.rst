@@ -227,7 +227,8 @@ R2T
 
 The receive engine may send an R2T event only while it holds an R2T credit. It
 holds 16 credits after a core reset, spends one on every R2T event, and gets one
-back for every cycle in which ``evt_credit`` is high. The block never holds an
+back for every cycle in which ``evt_credit`` is high. A credit returned in a
+cycle can be spent by an R2T accepted at the edge that ends that cycle. The block never holds an
 R2T at ingress, so ACKs and completions behind an R2T always make progress.
 When no credit is left, the receive engine keeps further R2Ts and goes on
 sending other events past them.
@@ -531,8 +532,9 @@ to an enabled QP changes nothing.
 Writing 0 disables the QP, whether it is enabled or not. The operation clears
 the enable bit, the SQ head, tail and credit, and the R2T table entry, and
 deletes every R2T of the QP from the wait queue, returning their credits.
-Builds for the QP that are already in the pipeline become null builds, so no
-descriptor names the QP after the disable. Doorbells and completions for a
+A build for the QP that issues after the disable becomes a null build, so no
+descriptor built after the disable names the QP. A build that issued before the
+disable still sends its descriptor. Doorbells and completions for a
 disabled QP are dropped, and ACK and R2T events for it change nothing (an R2T
 is rejected as above). To reuse a QP for a new connection, disable it, rewrite
 its context, enable it, and then ring its doorbell.
@@ -604,7 +606,9 @@ class request of its QP. ``elig_class`` gives the classes that rose and
 ``elig_qp`` the QP. For an R2T or ACK event accepted at rising edge 0 on an idle
 block, ``elig_valid`` is high in the cycle after edge 4 and is sampled at edge
 5. When another QP streams builds, the event can wait one cycle for a pipeline
-slot, and ``elig_valid`` is sampled at edge 6 at the latest. Changes made by
+slot, and ``elig_valid`` is sampled at edge 6 at the latest. These bounds hold
+for an uncontended event, which enters an empty ingress buffer at least three
+cycles after the previous accepted event. A contended event can take longer. Changes made by
 doorbells and completions alone do not appear in the trace.
 
 Where requests meet
@@ -633,7 +637,7 @@ Where requests meet
    * - a configuration read and a build for the last free FIFO entry
      - the one that reserves first gets the entry. The other waits: the read
        in the ingress buffer, the build in the arbiter
-   * - a disable and a build already granted for the QP
+   * - a disable and a build granted for the QP but not yet issued
      - the build becomes a null build
 
 Resets

@@ -123,30 +123,36 @@ keeps two rules:
 
 1. It does not issue in a cycle in which an older operation is in P3 and writes
    a macro.
-2. It does not issue for the QP of the operation issued in the cycle before.
+2. It does not issue in the cycle after an issue.
 
-Under these rules an operation in P1 can miss only one write to its own
-record, that of the operation issued two cycles earlier, which is in P3 at the
-same time. This is the single forwarding source. P1 compares its QP with the
-QP of the operation in P3 and, for each macro word that P3 writes, takes the
-write data in place of the read data. The compare and select cover all eight
-words. Rule 2 also makes sure that no older operation on the same QP is in P3
-while P2 reads the eligibility array.
-
-Two events on one QP in consecutive cycles therefore cost one or two idle
-cycles.
+Rule 2 implies the plan's rule that P0 never issues for the QP of the
+operation issued in the cycle before. Under these rules an operation in P1 can
+miss only one write to its own record, that of the operation issued two cycles
+earlier, which is in P3 at the same time. This is the single forwarding source.
+P1 compares its QP with the QP of the operation in P3 and, for each macro word
+that P3 writes, takes the write data in place of the read data. The compare
+and select cover all eight words. Rule 2 also makes sure that no older
+operation on the same QP is in P3 while P2 reads the eligibility array.
 
 Slots, builds and events
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An operation that writes takes its P0 cycle and its P3 cycle, and rule 1 lets
-no other operation issue in the second. The pipeline therefore sustains one
-operation in two cycles, and in four cycles one slot goes to a build and one
-to an event. When P0 may issue it takes, in this order:
+Operations issued two cycles apart reach P3 in the cycles between later
+issues, so rule 1 costs nothing while the pipeline issues every other cycle.
+The pipeline therefore sustains one operation in two cycles, and in four cycles
+one slot goes to a build and one to an event. When P0 may issue it takes, in
+this order:
 
-1. an event that has waited one cycle or more,
+1. an uncontended event, which entered an empty ingress buffer at least three
+   cycles after the previous accepted event,
 2. the granted build,
-3. a new event.
+3. any other event.
+
+The order keeps the event-to-eligible bound for uncontended events and gives a
+saturated event stream no way to push builds below one in four cycles.
+Completions wait in the ingress buffer while a QP-control access is in P1 to
+P3, so a control read sees exactly the completions that came before it in the
+stream.
 
 A build or a configuration read issues only if it can reserve a descriptor
 FIFO entry in the same cycle, so P3 cannot meet a full FIFO. A configuration
@@ -190,7 +196,7 @@ applies when the QP's R2T table entry is free.
 
 In the table below, cycle n ends at ``clk`` edge n, and the event is accepted
 at edge 0. The left column is an idle block. The other two show the same ACK
-beside QP 7, which streams builds.
+beside QP 7, which streams builds and issued one in cycle 0.
 
 .. list-table::
    :header-rows: 1
@@ -203,37 +209,38 @@ beside QP 7, which streams builds.
    * - 0
      - accepted at edge 0
      - accepted at edge 0
-     - grant waiting
+     - P0
    * - 1
      - P0
-     - waits, the build goes first
-     - P0
+     - waits, an issue was made in cycle 0
+     - P1
    * - 2
      - P1
-     - P0, it has waited
-     - P1
+     - P0, uncontended events go first
+     - P2
    * - 3
      - P2
      - P1
-     - P2
+     - P3, no issue
    * - 4
      - P3, eligibility written at edge 4
      - P2
-     - P3, blocks issue
+     - P0 of the next build
    * - 5
      - request and ``elig_valid`` high, sampled at edge 5
      - P3
-     - waits, the ACK is in P3
+     - P1
    * - 6
      -
      - request and ``elig_valid`` high, sampled at edge 6
-     - P0 of the next build
+     - P2
 
-The idle block takes five cycles and keeps one in reserve. In the other phase
-of the stream, the build's P3 takes cycle 1 instead. The ACK then waits one
-cycle and goes ahead of the next build in cycle 2, with the same result of
-six cycles. No stage can be added to this loop, so a long path on it is fixed
-by restructuring logic or moving cells.
+The idle block takes five cycles and keeps one in reserve. Beside a streaming
+QP the event waits at most one cycle, because it goes ahead of the build, and
+takes six. An event that arrives within three cycles of the previous one, or
+behind other events, is contended and may take longer. No stage can be added
+to this loop, so a long path on it is fixed by restructuring logic or moving
+cells.
 
 Throughput and traffic mix
 --------------------------
