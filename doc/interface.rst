@@ -369,17 +369,19 @@ type. Reserved bits are 0.
    * - ``[111:48]``
      - command buffer address
      - buffer address of the data
+     - ``[111:64]`` 0, ``[63:48]`` read data
+   * - ``[47:0]``
      - 0
-   * - ``[63:0]``
      - 0
-     - 0
-     - read data (when the target is valid)
+     - read data
 
-Read data occupies bits 63 to 0 of a read response, below the address field of
-the other types. The command buffer address is
-``buffer_handle + (command_id << buffer_shift)``, and the data address adds the
-data offset, both modulo 2^64. The TCP sequence number is ``snd_nxt`` before the
-PDU.
+The read data of a read response occupies bits 63 to 0, and is 0 for an
+invalid target. Like every output, ``desc_valid`` and ``desc_data`` hold until
+``desc_ready`` takes the descriptor.
+
+The command buffer address is ``buffer_handle + (command_id << buffer_shift)``,
+and the data address adds the data offset, both modulo 2^64. The TCP sequence
+number is ``snd_nxt`` before the PDU.
 
 Memories
 --------
@@ -569,7 +571,7 @@ Global registers
 ``ERROR`` bit 0 is a rejected R2T, bit 1 a rejected configuration write, bit 2
 an unknown event type, bit 3 an R2T beyond the credits, and bit 4 an invalid
 target or register. A write of ``CLASS_WEIGHT`` with a weight of 0 is rejected
-as a whole and sets bit 1. Reads of other registers return 0 and set bit 4.
+as a whole and sets bit 1. Reads and writes of other registers set bit 4, and a read of one returns 0.
 
 Scheduling
 ----------
@@ -637,6 +639,8 @@ Where requests meet
    * - a configuration read and a build for the last free FIFO entry
      - the one that reserves first gets the entry. The other waits: the read
        in the ingress buffer, the build in the arbiter
+   * - a doorbell and a QP-control read of the same QP
+     - the order is free, because the two come from different clock domains
    * - a disable and a build granted for the QP but not yet issued
      - the build becomes a null build
 
