@@ -1,0 +1,35 @@
+# Coyote-TXS layout settings
+
+# Outline
+# The margin is a multiple of both the row height and the M4 pitch, so that the SRAM pins of a
+# row flush with the core edge lie on M4 tracks.
+set utilization 0.53
+set aspect_ratio 0.5
+set core_margin 2.16
+
+# Macro row, west to east
+set macro_master fakeram_256x64
+set macro_pairs {
+    {u_sram_r2t0 u_sram_r2t1}
+    {u_sram_conn0 u_sram_conn1}
+    {u_sram_conn2 u_sram_conn3}
+    {u_sram_cmd0 u_sram_cmd1}
+}
+set channel_width 14.0
+set macro_halo 1.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pin_layers {south {M5 M7} north {M5 M7} west {M4 M6} east {M4 M6}}
+set pin_pitch_max 2.0
+
+# Scan
+set scan_chains {clk 7 db_clk 1}
+set scan_strip_height 5.4
+
+# Placement
+set place_density 0.62
+set slvt_limit 0.28

@@ -1,0 +1,117 @@
+# Coyote-TXS final stage
+
+source flow/setup.tcl
+source flow/coyote_txs/config.tcl
+source flow/coyote_txs/modes.tcl
+source flow/coyote_txs/report.tcl
+
+# Read the routed design after its ECO, with its constraints
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_modes
+source $platform/setRC.tcl
+
+# Check the layout and save it before extraction, which drops the router's patches
+check_placement -verbose
+set faults [check_wiring]
+set antennas [check_antennas]
+puts "final: $faults wiring faults, $antennas antenna violations"
+global_connect
+check_supplies
+save_stage final
+
+# Extract once and time both corners on it
+# The kit has one set of extraction rules, which serves the slow and the fast corner alike.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_clock_quality final
+report_slack final
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
+    > $build_dir/final_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 -fields {fanout capacitance slew} \
+    >> $build_dir/final_paths.rpt
+report_design_area
+
+# Give M8 and M9 the extraction rules' resistance
+# The platform leaves them at zero, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.2e-01
+set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.2e-01
+
+# Take 3 mW for each SRAM, which has no power view of its own
+set block [ord::get_db_block]
+set sram_power 3e-3
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach corner {slow fast} {
+            set_pdnsim_inst_power -inst [$inst getName] -power $sram_power -corner $corner
+        }
+    }
+}
+
+# Write the feed points where a chip's bumps meet the M9 pins
+# Bumps stand 50 um apart along each M9 stripe of their rail, centered on the block's height, so
+# that the drop is read as a chip feeds the block rather than over the whole length of its pins.
+proc write_sources {net volts file} {
+    set bump_pitch 50.0
+    set bump_size 16.0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set stripes {}
+    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
+                    lappend stripes [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                }
+            }
+        }
+    }
+    set stripes [lsort -unique $stripes]
+    set channel [open $file w]
+    set count 0
+    foreach stripe $stripes {
+        lassign $stripe x bottom top
+        set rows [expr {int(floor(($top - $bottom) / $bump_pitch)) + 1}]
+        set first [expr {$bottom + ($top - $bottom - ($rows - 1) * $bump_pitch) / 2}]
+        for {set row 0} {$row < $rows} {incr row} {
+            puts $channel [format "%.3f, %.3f, %.1f, %.3f" $x [expr {$first + $row * $bump_pitch}] $bump_size $volts]
+            incr count
+        }
+    }
+    close $channel
+    if {!$count} {
+        stop_flow "no M9 pin on $net"
+    }
+    puts "final: $count feed points on [llength $stripes] M9 stripes of $net"
+}
+
+# Report the static drop on each rail against 3% of the supply
+# The power is the default activity's, not the workload's, so the figures are estimates.
+set drop_limit 3.0
+set supplies {slow 0.63 fast 0.77}
+set worst_drop 0.0
+foreach corner {slow fast} {
+    set supply [dict get $supplies $corner]
+    report_power -corner $corner
+    foreach {net volts} [list VDD $supply VSS 0.0] {
+        set_pdnsim_net_voltage -net $net -voltage $volts -corner $corner
+        write_sources $net $volts $build_dir/sources_$net.csv
+        with_output_to_variable text {
+            analyze_power_grid -net $net -corner $corner -vsrc $build_dir/sources_$net.csv \
+                -voltage_file $build_dir/ir_${net}_$corner.csv
+        }
+        puts -nonewline $text
+        if {![regexp {Worstcase IR drop\s*:\s*([-0-9.eE+]+)} $text -> drop]} {
+            stop_flow "no drop figure for $net at $corner"
+        }
+        set percent [expr {100.0 * abs($drop) / $supply}]
+        set worst_drop [expr {max($worst_drop, $percent)}]
+        puts [format "final: %s at %s drops %.1f mV, %.2f%% of %.2f V (limit %.1f%%)" \
+            $net $corner [expr {1000 * abs($drop)}] $percent $supply $drop_limit]
+    }
+}
+if {$worst_drop > $drop_limit} {
+    puts [format "final: the static drop of %.2f%% is over its limit" $worst_drop]
+}

@@ -1,0 +1,191 @@
+# Scan insertion
+
+# Swap each flop for its scan twin and join the clock gates' test pins to scan_en
+# SDFH* has only QN, as DFFHQN* has, so the swap keeps the function and the chains invert.
+# SI is tied low until the chains are stitched after the first global placement.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [$block findNet scan_en]
+    if {$enable eq "NULL"} {
+        stop_flow "no net scan_en"
+    }
+
+    set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+    set tie [odb::dbInst_create $block $tie_master scan_tie_low]
+    set tie_net [odb::dbNet_create $block scan_tie_low]
+    [$tie findITerm L] connect $tie_net
+
+    set swapped 0
+    set gates 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[string match ICG* $master_name]} {
+            set test [$inst findITerm SE]
+            if {[$test getNet] ne $enable} {
+                $test disconnect
+                $test connect $enable
+                incr gates
+            }
+            continue
+        }
+        if {![regexp {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master_name -> edge size]} {
+            if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+                stop_flow "[$inst getName] is a $master_name, which has no scan twin"
+            }
+            continue
+        }
+        set scan_master [$db findMaster SDF${edge}${size}]
+        if {$scan_master eq "NULL"} {
+            stop_flow "no scan twin SDF${edge}${size}"
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set twin [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$twin findITerm $pin] connect $net
+            }
+        }
+        [$twin findITerm SE] connect $enable
+        [$twin findITerm SI] connect $tie_net
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped, $gates clock gates joined to scan_en"
+}
+
+# Order one clock's scan flops into chains of equal length by location
+# Each chain takes a horizontal band and runs through it in strips, alternating direction.
+proc order_chains {insts count} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set points {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend points [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set points [lsort -real -index 2 $points]
+    set total [llength $points]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set band [lrange $points $first $last]
+        set bottom [lindex $band 0 2]
+        set ordered {}
+        foreach point $band {
+            lassign $point inst x y
+            set strip [expr {int(($y - $bottom) / $::scan_strip_height)}]
+            set key [expr {$strip % 2 ? -$x : $x}]
+            lappend ordered [list $inst $strip $key]
+        }
+        set ordered [lsort -integer -index 1 [lsort -real -index 2 $ordered]]
+        lappend chains [lmap item $ordered { lindex $item 0 }]
+    }
+    return $chains
+}
+
+# Tell whether a flop's data comes from a register of another clock, as in a synchronizer's first stage
+proc is_first_stage {inst clock} {
+    set data [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == D"]
+    foreach start [get_fanin -to $data -startpoints_only -only_cells] {
+        foreach pin [get_pins -of_objects $start -filter "is_register_clock"] {
+            foreach other [get_property $pin clocks] {
+                if {[get_name $other] ne $clock} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Remove the cells that drove a net which nothing reads any more, such as a tied scan output
+proc remove_dead_driver {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
+        set inst [[lindex $iterms 0] getInst]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_dead_driver $input
+        }
+        set iterms {}
+    }
+    if {![llength $iterms]} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# Stitch the chains through SI, from scan_in[n] to scan_out[n], and remove the tie cell
+proc stitch_scan_chains {} {
+    set block [ord::get_db_block]
+    set index 0
+    set report {}
+    foreach {clock count} $::scan_chains {
+        set insts {}
+        foreach cell [all_registers -clock $clock -cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend insts $inst
+            } elseif {![$inst isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+                stop_flow "[$inst getName] on $clock is no rising-edge scan flop"
+            }
+        }
+        foreach chain [order_chains $insts $count] {
+            # Keep a synchronizer's first stage off the end of the chain
+            set end [expr {[llength $chain] - 1}]
+            while {$end > 0 && [is_first_stage [lindex $chain $end] $clock]} {
+                incr end -1
+            }
+            set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+
+            set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+            foreach inst $chain {
+                set data [$inst findITerm SI]
+                $data disconnect
+                $data connect $source
+                set output [$inst findITerm QN]
+                set source [$output getNet]
+                if {$source eq "NULL"} {
+                    set source [odb::dbNet_create $block "scan_chain_${index}_[$inst getId]"]
+                    $output connect $source
+                }
+            }
+            set port [$block findBTerm "scan_out\[$index\]"]
+            set old [$port getNet]
+            $port disconnect
+            $port connect $source
+            remove_dead_driver $old
+            lappend report "$index $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+            incr index
+        }
+    }
+
+    set tie [$block findInst scan_tie_low]
+    set tie_net [$block findNet scan_tie_low]
+    if {[llength [$tie_net getITerms]] != 1} {
+        stop_flow "[expr {[llength [$tie_net getITerms]] - 1}] scan inputs are still tied"
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+
+    set file [open $::build_dir/scan_chains.txt w]
+    puts $file "chain clock length first last"
+    foreach line $report {
+        puts $file $line
+        puts "scan: chain $line"
+    }
+    close $file
+}
