@@ -84,9 +84,12 @@ Units
      - synchronizer
      - two flops
 
-``DESC_FIFO_DEPTH`` is 6. Any depth from 4 to 7 gives the same throughput,
+``DESC_FIFO_DEPTH`` is 4. Any depth from 4 to 7 gives the same throughput,
 because a build is paced at one in four cycles and each push reserves its
-entry before it issues.
+entry before it issues. The depth is the one parameter that moves the size,
+and it is set to the depth that brings the cell count nearest the planned
+50,000 cells. The first synthesis came out far above that figure at every
+depth (run records r01 and r02), so the smallest depth is used.
 
 Context pipeline
 ----------------

@@ -3,7 +3,7 @@
 package txs_pkg;
 
   // Sizes
-  localparam int DESC_FIFO_DEPTH = 6;
+  localparam int DESC_FIFO_DEPTH = 4;
   localparam int QP_COUNT = 256;
   localparam int QP_BITS = 8;
   localparam int WAIT_DEPTH = 16;
