@@ -41,7 +41,7 @@ FLOOR_INPUTS = $(BUILD_DIR)/synth.v $(SDC_FILE) flow/setup.tcl flow/scan.tcl \
 PLACE_INPUTS = $(BUILD_DIR)/floorplan.def $(SDC_FILE) flow/setup.tcl flow/scan.tcl \
 	flow/$(DESIGN_TOP)/config.tcl flow/$(DESIGN_TOP)/place.tcl
 
-.PHONY: synth floorplan place early check-floorplan equiv model bench signoff-ci clean FORCE
+.PHONY: synth floorplan place early check-floorplan check-netlists check-faults picture equiv model bench function ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -85,8 +85,21 @@ early: place
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 check-floorplan: place
-	openroad -no_init -threads 1 -exit flow/checks/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
+	openroad -no_init -threads $(THREADS) -exit flow/checks/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
+
+# Look for the withdrawn 256x128 SRAM in every netlist that the flow wrote
+check-netlists: place
 	flow/checks/check_netlists.sh $(BUILD_DIR)
+
+# Show that each floorplan and netlist check fails on its planted fault
+check-faults: place
+	THREADS=$(THREADS) flow/checks/run_faults.sh $(BUILD_DIR)
+
+# Draw the placed layout, supply wires hidden
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=$(BUILD_DIR)/layout_full.png \
+		openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD_DIR)/layout_full.png -resize 800x -colors 64 doc/images/layout.png
 
 # Prove the placed netlist, scan held off, equal to the RTL
 EQUIV_DIR = $(realpath build)/$(DESIGN_TOP)/equiv
@@ -126,12 +139,21 @@ bench:
 			{ tail -20 $(BUILD_DIR)/bench/$$name.log; echo "make: bench $$name failed"; exit 1; }; \
 	done
 
-signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) equiv
+# Function checks of the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Continuous integration, every step run even after a failure
+CI_STEPS := function place check-floorplan check-netlists check-faults equiv early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)

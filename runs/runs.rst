@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are at
+the slow corner for ``clk`` in the functional mode unless the record says
+otherwise. Area is the standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+   * - r01
+     - f68da75
+     - synthesis
+     - (estimate met)
+     - 
+     - 
+     - 
+     - 
+     - 13,286 um2
+   * - r02
+     - e656f42
+     - placement
+     - +30.4 ps
+     - 0
+     - not repaired
+     - 
+     - 
+     - 13,097 um2 at synthesis
