@@ -116,16 +116,9 @@ equiv: place
 	$(EQUIV_X_RULE) >> $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_CMD) 2>&1 | tee $(EQUIV_DIR)/run.log
 
-# Murphi models, each run to completion
+# Murphi models, with each deliberate fault's counterexample
 model:
-	@models="$(wildcard model/murphi/*.m)"; test -n "$$models" || { echo "make: no Murphi model found"; exit 1; }; \
-	mkdir -p $(BUILD_DIR)/model; \
-	for m in $$models; do \
-		name=$$(basename $$m .m); echo "make: model $$name"; \
-		rumur --output $(BUILD_DIR)/model/$$name.c $$m && \
-		cc -O2 -mcx16 -o $(BUILD_DIR)/model/$$name $(BUILD_DIR)/model/$$name.c -lpthread && \
-		timeout 300 $(BUILD_DIR)/model/$$name || exit 1; \
-	done
+	model/run_models.sh
 
 # Testbench, one run for each entry of design.json, each ending in BENCH PASS
 bench:

@@ -314,8 +314,8 @@ A doorbell is one 64-bit word on ``db_data``.
 
 The doorbell FIFO holds 8 doorbells. When the core takes a doorbell, the QP's
 SQ tail is set to the value given. A doorbell for a disabled QP is dropped. The
-tail must stay below ``sq_size``, and you must not post more commands than the
-SQ has free slots.
+tail must stay below ``sq_size``. At most ``sq_size - 1`` commands may be posted
+and not yet completed, because a tail equal to the head reads as an empty SQ.
 
 Descriptors
 -----------
@@ -538,8 +538,17 @@ A build for the QP that issues after the disable becomes a null build, so no
 descriptor built after the disable names the QP. A build that issued before the
 disable still sends its descriptor. Doorbells and completions for a
 disabled QP are dropped, and ACK and R2T events for it change nothing (an R2T
-is rejected as above). To reuse a QP for a new connection, disable it, rewrite
-its context, enable it, and then ring its doorbell.
+is rejected as above). To reuse a QP for a new connection:
+
+1. Stop ringing its doorbell, and read its QP control word until the tail
+   shows the last doorbell, so that no doorbell of the old connection is
+   still crossing.
+2. Disable it, and rewrite its context.
+3. Enable it, and read its QP control word until the enable bit is 1.
+4. Ring its doorbell for the new connection.
+
+A doorbell of the old connection that is still in the doorbell FIFO when the
+QP is enabled again would otherwise set the new connection's tail.
 
 Global registers
 ----------------
