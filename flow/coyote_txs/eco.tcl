@@ -27,121 +27,137 @@ proc limit_violations {} {
     return [regexp -all -line {\(VIOLATED\)} $text]
 }
 
-# Time the routed design
-extract_for_timing eco_before
-set before [report_slack eco_before]
-set limits [limit_violations]
-puts "eco: $limits pins over a slew, load or fanout limit"
+# Repair what is left in one round: limits, setup and hold with buffers and sizing, legalizing the
+# new and resized cells alone and routing again only the nets whose pins changed
+proc eco_round {round} {
+    set block [ord::get_db_block]
 
-# Keep the routed design as it is where nothing is left to mend
-if {[lindex [dict get $before setup] 0] >= 0 && [lindex [dict get $before hold] 0] >= 0 && $limits == 0} {
-    puts "eco: nothing to mend, the routed design is kept"
-    save_stage eco
-    exit
+    # Note each cell's master, place and nets, to find what the repairs change
+    remove_fillers
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst]]
+    }
+
+    # Repair on the extracted wires
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin 5
+
+    # Lock every other cell around the legalization and set it free again after it
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Find the nets whose pins were added, removed, resized or moved
+    set touched {}
+    set added 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set nets [signal_nets $inst]
+        if {[dict exists $cells_before $name]} {
+            lassign [dict get $cells_before $name] master location nets_before
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $nets eq $nets_before} {
+                continue
+            }
+            foreach net $nets_before {
+                dict set touched $net 1
+            }
+        } else {
+            incr added
+        }
+        foreach net $nets {
+            dict set touched $net 1
+        }
+    }
+    set removed 0
+    dict for {name entry} $cells_before {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+            foreach net [lindex $entry 2] {
+                dict set touched $net 1
+            }
+        }
+    }
+
+    # Take the wires off the touched nets, so that only these are routed again
+    set rerouted 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco: round $round added $added cells and removed $removed, $rerouted nets to route again"
+    global_route -end_incremental
+
+    # Fill the rows again and route the touched nets in detail
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $::build_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    set antennas [check_antennas]
+    set faults [check_wiring]
+    puts "eco: round $round left $antennas antenna violations and $faults wiring faults"
 }
 
-# Note each cell's master, place and nets, to find what the repairs change
-set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] {
+# List the signal nets of a cell
+proc signal_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
             lappend nets [[$iterm getNet] getName]
         }
     }
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    return $nets
 }
 
-# Repair limits, setup and hold with buffers and sizing
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
-
-# Legalize the new and resized cells alone
-# Every other cell is locked around the legalization and set free again after it.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Find the nets whose pins were added, removed, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name]} {
-        lassign [dict get $cells_before $name] master location nets
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-            set now {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-                    lappend now [[$iterm getNet] getName]
-                }
-            }
-            if {$now eq $nets} {
-                continue
-            }
-            foreach net $nets {
-                dict set touched $net 1
-            }
-        }
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-            dict set touched [[$iterm getNet] getName] 1
-        }
-    }
-}
-dict for {name entry} $cells_before {
-    if {[$block findInst $name] eq "NULL"} {
-        foreach net [lindex $entry 2] {
-            dict set touched $net 1
-        }
-    }
-}
-
-# Take the wires off the touched nets, so that only these are routed again
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rerouted nets to route again"
-global_route -end_incremental
-
-# Fill the rows again and route the touched nets in detail
 set fill_cells {}
 foreach flavour {L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set antennas [check_antennas]
-set faults [check_wiring]
-puts "eco: $antennas antenna violations and $faults wiring faults after routing"
 
-# Save the stage, then time it again
+# Time the routed design and repair it in rounds until nothing is left
+# Each round's repair works on estimates for its new nets, so a few ends can miss again once
+# they are extracted. Three rounds at most are made.
+set rounds 3
+for {set round 0} {1} {incr round} {
+    extract_for_timing eco_$round
+    set slack [report_slack eco_$round]
+    set limits [limit_violations]
+    puts "eco: $limits pins over a slew, load or fanout limit"
+    set clean [expr {$limits == 0}]
+    foreach check {setup hold shift_setup shift_hold} {
+        if {[lindex [dict get $slack $check] 0] < 0} {
+            set clean 0
+        }
+    }
+    if {$clean} {
+        puts "eco: nothing left to mend after $round rounds"
+        break
+    }
+    if {$round == $rounds} {
+        puts "eco: violations remain after $rounds rounds"
+        break
+    }
+    eco_round [expr {$round + 1}]
+}
+
+# Check the supplies and save the stage
 global_connect
 check_supplies
 save_stage eco
-extract_for_timing eco_after
-report_slack eco_after
-puts "eco: [limit_violations] pins over a slew, load or fanout limit"

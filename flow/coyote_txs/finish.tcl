@@ -20,7 +20,7 @@ global_connect
 check_supplies
 save_stage final
 
-# Extract once and time both corners on it
+# Extract once and time both modes at both corners on it
 # The kit has one set of extraction rules, which serves the slow and the fast corner alike.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
@@ -36,10 +36,10 @@ report_design_area
 
 # Give M8 and M9 the extraction rules' resistance
 # The platform leaves them at zero, which stops the drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.2e-01
-set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.2e-01
+set_layer_rc -layer M8 -resistance 8.4e-03
+set_layer_rc -layer M9 -resistance 8.9e-03
 
-# Take 3 mW for each SRAM, which has no power view of its own
+# Take 3 mW for each SRAM in place of its Liberty power, as the drop limit assumes
 set block [ord::get_db_block]
 set sram_power 3e-3
 foreach inst [$block getInsts] {

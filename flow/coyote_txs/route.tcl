@@ -31,8 +31,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_clock_quality global_route
-report_slack global_route
+set slack [report_slack global_route]
 check_placement -verbose
+
+# Stop before detailed routing where setup misses by more than 5% of the core period, since
+# repairs on routed wires will not close that much
+set period [get_property [get_clocks clk] period]
+if {[lindex [dict get $slack setup] 0] < -0.05 * $period} {
+    stop_flow "setup misses by [lindex [dict get $slack setup] 0] ps at global routing"
+}
 
 # Repair antennas where the rules ask for it
 set antennas [check_antennas]
