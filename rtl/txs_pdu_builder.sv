@@ -160,12 +160,24 @@ module txs_pdu_builder
 
   assign pdu_last = length_is_remaining;
 
-  // Decide whether the queue holds two more capsules
+  // Count the posted commands modulo sq_size, both ways round in parallel
   logic [16:0] head_plus_two;
+  logic [16:0] head_plus_three;
+  logic [16:0] tail_wrapped;
+  logic        tail_ahead;
+  logic        pending_two;
+  logic        pending_three;
   logic        queue_deep;
 
   assign head_plus_two = {1'b0, sq_head} + 17'd2;
-  assign queue_deep = ({1'b0, sq_tail} >= head_plus_two) & (credit >= 16'd2);
+  assign head_plus_three = {1'b0, sq_head} + 17'd3;
+  assign tail_wrapped = {1'b0, sq_tail} + {1'b0, sq_size};
+  assign tail_ahead = sq_tail >= sq_head;
+  assign pending_two = tail_ahead ? ({1'b0, sq_tail} >= head_plus_two) : (tail_wrapped >= head_plus_two);
+  assign pending_three = tail_ahead ? ({1'b0, sq_tail} >= head_plus_three) : (tail_wrapped >= head_plus_three);
+
+  // Decide whether the queue holds two more capsules
+  assign queue_deep = pending_two & (credit >= 16'd2);
 
   // Terms after a PDU of max data length
   logic data_length_r2t_ready;
@@ -232,12 +244,10 @@ module txs_pdu_builder
 
   // Advance the capsule state
   logic [15:0] head_plus_one;
-  logic [16:0] capsule_head_plus_two;
 
   assign head_plus_one = sq_head + 16'd1;
   assign capsule_head = (head_plus_one == sq_size) ? 16'd0 : head_plus_one;
   assign capsule_snd_nxt = snd_nxt + {16'd0, capsule_length};
-  assign capsule_head_plus_two = {1'b0, capsule_head} + 17'd2;
 
   // Terms after a capsule
   assign capsule_cmd_window_ok = window_nonnegative(wnd, una, nxt_minus, capsule_twice_minus, ZERO, ZERO, ZERO, window_constant(2, wrapped));
@@ -247,7 +257,7 @@ module txs_pdu_builder
   assign capsule_r2t_more = r2t_valid
                           & (r2t_remaining > max_data_length)
                           & window_nonnegative(wnd, una, nxt_minus, capsule_minus, overhead_twice_minus, data_length_twice_minus, ZERO, window_constant(4, wrapped));
-  assign capsule_cmd_more = ({1'b0, sq_tail} >= capsule_head_plus_two)
+  assign capsule_cmd_more = pending_three
                           & (credit >= 16'd3)
                           & window_nonnegative(wnd, una, nxt_minus, capsule_minus, capsule_twice_minus, ZERO, ZERO, window_constant(3, wrapped));
 
