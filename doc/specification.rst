@@ -175,9 +175,7 @@ registers the grant. Grants are paced by tokens. One token is added every
 fourth cycle, at most two are held, each grant spends one, and two grants are
 at least three cycles apart. The long-run rate is one grant in four cycles, and
 a build that lost a cycle to an event is made up by the next grant, so the
-descriptor rate does not fall. With a strict four-cycle spacing the pipeline's
-issue rules lose such cycles for good, and the stale-grant case of the
-``class_weights`` run falls below the rate. The three-cycle minimum keeps every grant resolved from requests sampled after the
+descriptor rate does not fall. The three-cycle minimum keeps every grant resolved from requests sampled after the
 previous grant's in-flight mask was set, and at most two grants are in flight.
 
 Requests lag a build by a few cycles. To avoid stale grants, a QP granted in a
