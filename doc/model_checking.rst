@@ -17,13 +17,16 @@ Running the models
 
 ``make model`` runs ``model/run_models.sh``, outside CI. The script generates
 each verifier with rumur (Debian package ``rumur``), compiles it with
-``gcc -O2 -mcx16 -pthread``, and runs it on 4 threads with a limit of 300 s.
-It then turns on each deliberate fault in turn and requires the counterexample
-that the fault must produce. These runs use one thread, so that each trace is
-the shortest one and the same in every run. A fault is a constant in the
-model, false in the checked version, that the script sets true in a copy. The
-script exits non-zero on any error, missing counterexample or time-out, and
-leaves the logs and traces in ``build/model/``.
+``gcc -O2 -mcx16 -pthread``, and runs it with a limit of 300 s. The checked
+models run on 4 threads. The script then turns on each deliberate fault in
+turn and requires the counterexample that the fault must produce. A fault is
+a constant in the model, false in the checked version, that the script sets
+true in a copy. Fault runs use one thread, so that each trace is the shortest
+one and the same in every run. The wait-index run of the same-QP fault is the
+exception: its trace lies too deep for one thread, so it runs on 4, and the
+trace it reports is often longer than the shortest one and varies between
+runs. The script exits non-zero on any error, missing counterexample or
+time-out, and leaves the logs and traces in ``build/model/``.
 
 .. list-table:: One run on the shared 15-core machine, 4 threads
    :header-rows: 1
@@ -35,14 +38,18 @@ leaves the logs and traces in ``build/model/``.
    * - messages
      - 1,357,872
      - 3,891,724
-     - 42 s
+     - 47 s
    * - pipeline
-     - 2,118,231
-     - 10,186,460
-     - 54 s
+     - 2,476,059
+     - 14,787,940
+     - 70 s
+   * - pipeline, stream check
+     - 16,873
+     - 40,879
+     - under 1 s
 
-The whole script, with every fault and the latency check, takes 5 to 6
-minutes, most of it spent compiling the 13 verifiers.
+The whole script, with every fault, takes 6 to 8 minutes, most of it spent
+compiling the 16 verifiers.
 
 Messages model
 --------------
@@ -120,14 +127,19 @@ Pipeline model
 --------------
 
 Each step of the model is one clock cycle. In a cycle an event can enter the
-one-entry ingress, the host can ring QP 0, and the arbiter can grant a build.
-A completion at the head of ingress leaves without a slot and updates the
-queue state. P0 issues the ingress head or the granted build under the two
-issue rules, with an event that has waited a cycle ahead of a build. P1 takes
-the read data, or the write data of the operation in P3 when the QP matches.
-P2 computes the operation, and P3 writes the record and the eligibility
-vector and merges its queue-state update with the doorbell and completion of
-that cycle.
+one-entry ingress, the host can ring QP 0, and the arbiter can load the grant
+register. A completion at the head of ingress leaves without a slot and
+updates the queue state, but waits while a disable (a QP control access) is
+in P1 to P3. P0 keeps the two issue rules of the design: it never issues in
+the cycle after an issue, and never while an older operation in P3 writes a
+macro. When it may issue, it takes an uncontended event first, then the
+granted build, then any other event. An event is uncontended when it was
+accepted three cycles or more after the previous accepted event. P1 takes the
+read data, or the write data of the operation in P3 when the QP matches and
+P3 writes. P2 computes the operation and finds the index of the QP's oldest
+waiting R2T. P3 writes the record and the eligibility vector, removes the
+wait-queue entry at that index, and merges its queue-state update with the
+doorbell and completion of that cycle.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -150,10 +162,11 @@ that cycle.
      - 2 and 2
    * - Ingress
      - 2 entries
-     - 1 entry
-   * - Grant spacing
-     - 4 cycles
-     - 4 cycles
+     - 1 entry, which takes an event only when it is empty
+   * - Grant pacing
+     - one token every fourth cycle, two held, grants at least 3 cycles
+       apart
+     - grants at least 3 cycles apart, tokens only in the stream check
 
 Operations are the ACK (opens the window), the R2T (loads the table entry or
 waits), the configuration write (sets the software field under its byte
@@ -168,9 +181,18 @@ the R2T and command builds. The model checks:
   the messages model, and a disabled QP has no queue state and no waiting
   R2T.
 - Port use. No macro is read and written in one cycle, the wait queue never
-  overflows, and no descriptor names a disabled QP.
-- Deadlock. An event waits at most 3 cycles for P0 and a granted build at
-  most 5.
+  overflows, a build removes a wait-queue entry of its own QP, no descriptor
+  names a disabled QP, and at most two grants are in flight.
+- Timing. An uncontended event reaches P3 by the fifth cycle after the edge
+  that accepted it, so its trace entry is sampled at edge 6 at the latest.
+  An event waits at most 6 cycles at the head of ingress and a granted build
+  at most 5 cycles for P0, so nothing starves.
+
+The stream check (``CHECK_STREAM_LATENCY``) runs the same model beside a
+stream. QP 0 has a burst that never ends, and the arbiter grants it R2T
+builds under the exact token pacing. QP 1 takes ACK and R2T events whenever
+ingress is empty, and nothing else arrives. Every build of QP 0 sends a PDU
+and writes, so P0 meets the most write-backs that a stream can give.
 
 What the models found
 ---------------------
@@ -202,16 +224,28 @@ The models also found these points:
   because a disable also clears the R2T table entry and the queue state, so a
   stale build finds nothing to send. The check still guards a configuration
   write to the R2T table of a disabled QP, which the model leaves out.
-- With events arriving in every cycle that ingress accepts, an event waits at
-  most 3 cycles for P0, so its trace entry is sampled at edge 8 at the
-  latest, and a granted build waits at most 5. Nothing starves.
-- Beside a streaming QP, with events at most one per four cycles, an event
-  can wait two cycles for P0, so ``elig_valid`` is sampled at edge 7, one
-  later than the interface states. A build delayed by an earlier event issues
-  two cycles before the next one, the event arrives as the second takes the
-  slot, and the first one's write-back then blocks P0. The run script keeps
-  this check (``CHECK_STREAM_LATENCY``) as a known counterexample until the
-  specification settles the bound or the priority rule.
+- The design meets the trace bound of the interface. An uncontended event
+  waits at most one cycle for P0, because a cycle blocked by either issue
+  rule is followed by a free one, and there the event goes ahead of the
+  build. Its trace entry is sampled at edge 6 at the latest, beside a stream
+  as elsewhere. With the plan's order, in which an event goes ahead of a
+  build only after it has waited a cycle, an event that arrives with a grant
+  loses the free cycle to the build and is sampled at edge 7. Both the
+  checked model and the stream check show this in 9 cycles.
+- A contended event waits at most 6 cycles at the head of ingress, behind
+  three builds whose grants come three cycles apart. A granted build waits
+  at most 5 cycles, behind two uncontended events and one write-back.
+- The plan's same-QP rule does not suffice in place of rule 2. It lets two
+  operations on different QPs issue in consecutive cycles. An uncontended
+  event for the second QP is then held one cycle by the same-QP rule and one
+  by the first operation's write-back, and is sampled at edge 7. It also lets
+  the wait queue change between P2 and P3 of a build. The design carries the
+  index of the QP's oldest waiting R2T from P2 to P3, and a disable of another
+  QP in P3 can delete an entry below it in between, so the build would load
+  the wrong entry. Under rule 2 no operation is in P3 while another is in P2,
+  which keeps the carried index valid.
+- Completions behind a disable wait until it has left P3 and are then
+  dropped for the disabled QP, with no update lost.
 
 Decisions in the models
 -----------------------
@@ -221,17 +255,28 @@ Decisions in the models
   any time the engine holds it.
 - The host frees a slot when the target sends the completion, so a new
   command in that slot can reach the block before the completion's credit.
-- P0 is blocked only by a P3 that writes a macro. A null build, or an R2T
-  that goes to the wait queue, writes nothing and blocks nothing. A build
-  that sends a PDU always writes, because ``snd_nxt`` advances.
-- The wait queue keeps its entries oldest first. P2 reads the QP's oldest
-  entry, and P3 looks the entry up again by QP instead of by an index carried
-  from P2, so another QP's removal in between cannot move it.
+- An operation writes the macros where the design's P3 does. An ACK or R2T
+  for a disabled QP, an R2T that goes to the wait queue and a null build
+  write nothing and block nothing. Every other operation writes, even when it
+  changes no field, and a build that sends a PDU always writes, because
+  ``snd_nxt`` advances.
+- The wait queue keeps its entries oldest first. P2 finds the QP's oldest
+  entry, and P3 removes the entry at the index found in P2, as the design
+  does, after checking that it still belongs to the QP.
 - Completions pass ingress in stream order, so a completion never overtakes
-  an event that waits for P0.
-- The arbiter may grant any QP in any class every fourth cycle, with no round
-  robin, class weights or request check. This covers every stale request
-  that the real arbiter's sampling can produce.
+  an event that waits for P0. The target can still complete commands after a
+  disable, so completions can follow it in the stream.
+- The arbiter may grant any QP in any class whenever the last grant was at
+  least three cycles earlier and the grant register is free or being taken.
+  This includes every grant that the tokens allow, so what holds here holds
+  under the tokens, and it covers every stale request that the real
+  arbiter's sampling can produce. The QP and class of a grant are chosen
+  when the build issues, because nothing depends on them before P0. The
+  stream check keeps the tokens exactly, so that the stream is paced as in
+  the design.
+- Ingress takes an event only when it is empty at the start of a cycle, so
+  every event enters an empty buffer and is uncontended exactly when it
+  comes three cycles or more after the one before.
 - R2T credits in the pipeline model come back at once, which lets the
   receive engine send no later than it could.
 - Sequence numbers are kept relative to ``snd_una`` and SQ indices relative
@@ -254,9 +299,23 @@ What the models leave out
   at most 2 units, and all PDU arithmetic in the pipeline model, whose window
   and bursts hold one PDU.
 - The enable operation in the pipeline model, and events other than ACK and
-  R2T on its QP 1. A version in which QP 1 also takes configuration writes,
-  disables and command grants found no error in 12.7 million states but ran
-  for 297 s, too close to the limit to keep.
+  R2T on its QP 1. The completion hold is therefore checked only behind a
+  disable, and not for the QP control read and the enable that it is meant
+  for.
+- The second entry of the event ingress in the pipeline model. No event
+  enters behind another or in the cycle in which the head leaves, so the
+  model shows no event that is contended only because the buffer was not
+  empty. A version that also took an event in the cycle in which the head
+  leaves explored 6.5 million states in 197 s, too close to the limit to
+  keep.
+- The token pacing outside the stream check. The checked model allows more
+  grants than the tokens do, so its bounds hold for the design but the
+  design may not reach them. A version with the exact tokens, and the
+  arrival above as well, had not finished after 600 s and 16.7 million
+  states.
+- The eligibility array's one-cycle completion register. In the model a
+  completion updates the queue state in the cycle in which it leaves
+  ingress.
 - A two-entry event stream in the messages model. It gives 5.0 million
   states and ran for 216 s, too close to the limit for a loaded machine, and
   it adds only buffering in stream order.
@@ -293,18 +352,26 @@ Deliberate faults
    * - pipeline, ``FAULT_NO_SECOND_ISSUE_RULE``
      - read misses a newer write, 5 cycles
      - ``murphi_second_issue_rule.txt``
-   * - pipeline, ``FAULT_BUILDS_FIRST``
-     - event waits too long for P0, 11 cycles
+   * - pipeline, ``FAULT_SAME_QP_RULE``
+     - uncontended event sampled at edge 7, 11 cycles
+     - ``murphi_same_qp_rule.txt``
+   * - pipeline, ``FAULT_SAME_QP_RULE`` with ``CHECK_WAITS`` false
+     - build loads another QP's waiting R2T, 16 cycles at the shortest
+     - ``murphi_wait_index.txt``
+   * - pipeline, ``FAULT_WAITED_EVENT_FIRST``
+     - uncontended event sampled at edge 7, 9 cycles
      - ``murphi_event_priority.txt``
+   * - pipeline, ``CHECK_STREAM_LATENCY`` with ``FAULT_WAITED_EVENT_FIRST``
+     - uncontended event sampled at edge 7, 9 cycles
+     - ``murphi_latency_beside_stream.txt``
    * - pipeline, ``FAULT_QUEUE_STATE_LAST_WRITER``
      - queue-depth credit not conserved, 11 cycles
      - ``murphi_queue_state_merge.txt``
    * - pipeline, ``FAULT_CONFIG_ON_READ_DATA``
      - read misses a newer write, 6 cycles
      - ``murphi_config_write_merge.txt``
-   * - pipeline, ``CHECK_STREAM_LATENCY``
-     - event waits two cycles beside a streaming QP, 14 cycles
-     - ``murphi_latency_beside_stream.txt``
 
-The test cases are in ``tests/cases/``. Each gives the model's trace in
-brief, a sequence at the block's ports and the expected outcome.
+The stream check without a fault is a pass run and has its test case in
+``murphi_latency_beside_stream.txt`` as well. The test cases are in
+``tests/cases/``. Each gives the model's trace in brief, a sequence at the
+block's ports and the expected outcome.

@@ -135,7 +135,9 @@ earlier, which is in P3 at the same time. This is the single forwarding source.
 P1 compares its QP with the QP of the operation in P3 and, for each macro word
 that P3 writes, takes the write data in place of the read data. The compare
 and select cover all eight words. Rule 2 also makes sure that no older
-operation on the same QP is in P3 while P2 reads the eligibility array.
+operation on the same QP is in P3 while P2 reads the eligibility array, and
+that the wait-queue entry that a build finds in P2 is still the QP's oldest
+when P3 pops it.
 
 Slots, builds and events
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,7 +157,8 @@ The order keeps the event-to-eligible bound for uncontended events and gives a
 saturated event stream no way to push builds below one in four cycles.
 Completions wait in the ingress buffer while a QP-control access is in P1 to
 P3, so a control read sees exactly the completions that came before it in the
-stream.
+stream, and a completion behind an enable is not dropped as one for a
+disabled QP.
 
 A build or a configuration read issues only if it can reserve a descriptor
 FIFO entry in the same cycle, so P3 cannot meet a full FIFO. A configuration
@@ -410,6 +413,30 @@ more spare width in the row. If synthesis comes out below about 3,900 um2, the
 row no longer fits a 2:1 core, and the floorplan is redesigned (for example a
 row held at 189.8 um with a somewhat longer aspect), not by relaxing the
 utilization.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit fc0514a. The synthesized netlist of that RTL
+(about 89,000 cells and 13,100 um2 of cells, run records r01 to r03) fixes the
+outline at 53% starting utilization, and the flow now takes it as a fixed
+outline rather than deriving it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 270.918 x 137.700 um, 37,305 um2, aspect 1.97:1
+   * - Core
+     - 266.60 x 133.38 um from (2.16, 2.16), 35,559 um2
+   * - Macro channels
+     - four of about 33 um, with the 0.16 um left at the east end blocked
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, recorded with the change in its run record.
 
 Macro row
 ~~~~~~~~~

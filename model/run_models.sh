@@ -20,36 +20,38 @@ mkdir -p "$work" || exit 1
 passed=0
 failed=0
 
-# Run one model. With a switch, the switch is set true and the run must end
-# on a counterexample whose message contains the expected text.
+# Run one model. Each setting is a constant set in a copy, given as NAME
+# (set true) or NAME=VALUE. With no expected text the run must find no error,
+# otherwise it must end on a counterexample whose message contains the text.
 check() {
   model=$1
-  switch=$2
+  settings=$2
   expect=$3
-  shift 3
-  name=$model${switch:+_$switch}
+  count=$4
+  shift 4
+  name=$model
+  for setting in $settings; do
+    name=${name}_$(printf '%s' "$setting" | tr '=' '_')
+  done
   source=$work/$name.m
   log=$work/$name.log
 
   # Make the source
-  if [ -n "$switch" ]; then
-    sed "s/^\(  $switch:\) false;/\1 true;/" "$models/$model.m" > "$source"
-    if ! grep -q "^  $switch: true;" "$source"; then
-      echo "FAIL  $name: no switch $switch in $model.m"
+  cp "$models/$model.m" "$source"
+  for setting in $settings; do
+    key=${setting%%=*}
+    value=true
+    case $setting in *=*) value=${setting#*=} ;; esac
+    sed -i "s/^\(  $key:\) [^;]*;/\1 $value;/" "$source"
+    if ! grep -q "^  $key: $value;" "$source"; then
+      echo "FAIL  $name: no constant $key in $model.m"
       failed=$((failed + 1))
       return
     fi
-  else
-    cp "$models/$model.m" "$source"
-  fi
+  done
 
-  # Generate and compile the verifier. A counterexample run uses one thread,
-  # so that its breadth-first trace is the shortest and the same every time.
+  # Generate and compile the verifier
   printf '%-6s%s ...\n' "" "$name"
-  count=$threads
-  if [ -n "$switch" ]; then
-    count=1
-  fi
   if ! rumur --threads $count "$@" --output "$work/$name.c" "$source" \
        > "$work/$name.rumur.log" 2>&1; then
     echo "FAIL  $name: rumur rejected the model, see $work/$name.rumur.log"
@@ -82,7 +84,7 @@ check() {
   elif [ -z "$states" ]; then
     echo "FAIL  $name: no state count in $log (exit $status)"
     failed=$((failed + 1))
-  elif [ -z "$switch" ]; then
+  elif [ -z "$expect" ]; then
     if [ $status -eq 0 ] && grep -q 'No error found' "$log"; then
       echo "PASS  $name: $states in $seconds s"
       passed=$((passed + 1))
@@ -103,26 +105,33 @@ check() {
   fi
 }
 
-# Messages between the receive engine, the host and the block
-check messages "" ""
-check messages FAULT_HOLD_AT_INGRESS "deadlock"
-check messages FAULT_CREDIT_ON_WAIT "R2T credits are conserved"
-check messages FAULT_DISABLE_KEEPS_WAITING "every open R2T is held in exactly one place"
-check messages FAULT_DOORBELL_ACROSS_REUSE "the SQ tail counts every posted capsule"
-check messages FAULT_FULL_SQ "the SQ tail counts every posted capsule"
+# Messages between the receive engine, the host and the block. A
+# counterexample run uses one thread, so that its breadth-first trace is the
+# shortest and the same every time.
+check messages "" "" $threads
+check messages FAULT_HOLD_AT_INGRESS "deadlock" 1
+check messages FAULT_CREDIT_ON_WAIT "R2T credits are conserved" 1
+check messages FAULT_DISABLE_KEEPS_WAITING "every open R2T is held in exactly one place" 1
+check messages FAULT_DOORBELL_ACROSS_REUSE "the SQ tail counts every posted capsule" 1
+check messages FAULT_FULL_SQ "the SQ tail counts every posted capsule" 1
 
 # Context pipeline. The clock rule always fires, so progress is checked by
 # the bounded waits instead of deadlock detection.
 clock="--deadlock-detection off"
-check pipeline "" "" $clock
-check pipeline FAULT_NO_FIRST_ISSUE_RULE "macro read and written in one cycle" $clock
-check pipeline FAULT_NO_SECOND_ISSUE_RULE "read misses a newer write of the record" $clock
-check pipeline FAULT_BUILDS_FIRST "event waits too long for P0" $clock
-check pipeline FAULT_QUEUE_STATE_LAST_WRITER "queue-depth credit is conserved" $clock
-check pipeline FAULT_CONFIG_ON_READ_DATA "read misses a newer write of the record" $clock
+check pipeline "" "" $threads $clock
+check pipeline CHECK_STREAM_LATENCY "" $threads $clock
+check pipeline FAULT_NO_FIRST_ISSUE_RULE "macro read and written in one cycle" 1 $clock
+check pipeline FAULT_NO_SECOND_ISSUE_RULE "read misses a newer write of the record" 1 $clock
+check pipeline FAULT_SAME_QP_RULE "uncontended event late on the trace" 1 $clock
+check pipeline FAULT_WAITED_EVENT_FIRST "uncontended event late on the trace" 1 $clock
+check pipeline "CHECK_STREAM_LATENCY FAULT_WAITED_EVENT_FIRST" "uncontended event late on the trace" 1 $clock
+check pipeline FAULT_QUEUE_STATE_LAST_WRITER "queue-depth credit is conserved" 1 $clock
+check pipeline FAULT_CONFIG_ON_READ_DATA "read misses a newer write of the record" 1 $clock
 
-# Known finding: beside a streaming QP an event can wait two cycles for P0
-check pipeline CHECK_STREAM_LATENCY "event waits too long for P0" $clock
+# The same-QP rule also lets a build's wait-queue index go stale. That trace
+# lies deeper than the timing faults, so the waits are not checked and the
+# run takes all threads.
+check pipeline "FAULT_SAME_QP_RULE CHECK_WAITS=false" "build loads another QP's waiting R2T" $threads $clock
 
 echo "model: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,6 +1,7 @@
 -- Coyote-TXS context pipeline, cycle by cycle
 
 const
+  -- Sizes
   QP_COUNT: 2;
   FULL_QP: 0;
   ROOM_MAX: 1;
@@ -8,20 +9,34 @@ const
   SQ_SIZE: 3;
   CREDIT_INIT: 2;
   WAIT_DEPTH: 2;
-  INGRESS_DEPTH: 1;
-  GRANT_SPACING: 4;
-  EVENT_WAIT_MAX: 3;
+
+  -- Grant pacing
+  TOKEN_PERIOD: 4;
+  TOKEN_MAX: 2;
+  GRANT_SPACING: 3;
+
+  -- An event is uncontended when the cycle count since the last acceptance
+  -- has saturated at 2, that is three cycles or more after it
+  QUIET_MAX: 2;
+
+  -- Bounds: the edge at which the trace samples an uncontended event,
+  -- counted from its acceptance, and the cycles waited for P0
+  TRACE_EDGE_MAX: 6;
+  EVENT_WAIT_MAX: 6;
   GRANT_WAIT_MAX: 5;
 
-  -- Check the stated latency beside a streaming QP: QP 0 streams builds,
-  -- QP 1 gets one event at a time, and an event may wait one cycle for P0
+  -- Check the trace bound of uncontended events and the waits in P0
+  CHECK_WAITS: true;
+
+  -- Run beside a stream: QP 0 streams R2T builds, QP 1 takes ACK and R2T
+  -- events, and nothing else arrives
   CHECK_STREAM_LATENCY: false;
-  STREAM_EVENT_WAIT_MAX: 1;
 
   -- Deliberate faults, each false in the checked model
   FAULT_NO_FIRST_ISSUE_RULE: false;
   FAULT_NO_SECOND_ISSUE_RULE: false;
-  FAULT_BUILDS_FIRST: false;
+  FAULT_SAME_QP_RULE: false;
+  FAULT_WAITED_EVENT_FIRST: false;
   FAULT_QUEUE_STATE_LAST_WRITER: false;
   FAULT_CONFIG_ON_READ_DATA: false;
 
@@ -34,8 +49,12 @@ type
   count_t: 0..SQ_SIZE;
   bit_t: 0..1;
   wait_index_t: 0..WAIT_DEPTH-1;
-  ingress_index_t: 0..INGRESS_DEPTH-1;
+  phase_t: 0..TOKEN_PERIOD-1;
+  token_t: 0..TOKEN_MAX;
   pace_t: 0..GRANT_SPACING-1;
+  quiet_t: 0..QUIET_MAX;
+  event_wait_t: 0..EVENT_WAIT_MAX;
+  age_t: 0..EVENT_WAIT_MAX + 4;
 
   -- The QP record, one word per field: room in the send window, the R2T
   -- table's remaining length, and one software setting
@@ -55,11 +74,22 @@ type
     qp: qp_t;
   end;
 
+  -- Ingress marks an uncontended event as fresh
+  entry_t: record
+    valid: boolean;
+    op: op_t;
+    fresh: boolean;
+    wait: event_wait_t;
+  end;
+
+  -- The age of an uncontended event is its cycle counted from the edge
+  -- that accepted it, and is undefined for every other operation
   stage_t: record
     valid: boolean;
     op: op_t;
     data: record_t;
     raw: record_t;
+    age: age_t;
   end;
 
   result_t: record
@@ -71,7 +101,9 @@ type
     take_slot: boolean;
     wait_push: boolean;
     wait_pop: boolean;
+    pop_index: wait_index_t;
     enable_clear: boolean;
+    age: age_t;
   end;
 
   queue_state_t: record
@@ -103,7 +135,9 @@ type
     ARRIVE_COMPLETION
   };
 
-  grant_t: enum { GRANT_NONE, GRANT_R2T, GRANT_CMD };
+  build_kind_t: enum { BUILD_R2T, BUILD_CMD };
+
+  issue_t: enum { ISSUE_NONE, ISSUE_EVENT, ISSUE_BUILD };
 
 var
   memory: array [qp_t] of record_t;
@@ -111,18 +145,23 @@ var
   wait_queue: array [wait_index_t] of qp_t;
   wait_count: 0..WAIT_DEPTH;
 
-  ingress: array [ingress_index_t] of op_t;
-  ingress_count: 0..INGRESS_DEPTH;
-  ingress_wait: 0..EVENT_WAIT_MAX;
+  ingress: entry_t;
+  quiet: quiet_t;
 
   grant_valid: boolean;
-  grant_op: op_t;
   grant_wait: 0..GRANT_WAIT_MAX;
+  phase: phase_t;
+  tokens: token_t;
   pace: pace_t;
 
   p1: stage_t;
   p2: stage_t;
   p3: result_t;
+
+  -- What P0 and ingress do in the next cycle, a function of the state
+  -- kept with it so that the rule guards need not work it out again
+  choice: issue_t;
+  complete: boolean;
 
   golden: array [qp_t] of golden_t;
   host: array [qp_t] of host_t;
@@ -157,54 +196,117 @@ begin
   error "no waiting R2T for the QP";
 end;
 
-function R2tsInFlight(): 0..INGRESS_DEPTH + 3 + WAIT_DEPTH;
+function R2tsInFlight(): 0..4 + WAIT_DEPTH;
 var
-  count: 0..INGRESS_DEPTH + 3 + WAIT_DEPTH;
+  count: 0..4 + WAIT_DEPTH;
 begin
   count := wait_count;
-  for i: ingress_index_t do
-    if i < ingress_count then
-      if ingress[i].kind = OP_R2T then
-        count := count + 1;
-      end;
-    end;
+  if ingress.valid & ingress.op.kind = OP_R2T then
+    count := count + 1;
   end;
-  if p1.valid then
-    if p1.op.kind = OP_R2T then
-      count := count + 1;
-    end;
+  if p1.valid & p1.op.kind = OP_R2T then
+    count := count + 1;
   end;
-  if p2.valid then
-    if p2.op.kind = OP_R2T then
-      count := count + 1;
-    end;
+  if p2.valid & p2.op.kind = OP_R2T then
+    count := count + 1;
   end;
-  if p3.valid then
-    if p3.op.kind = OP_R2T & p3.wait_push then
-      count := count + 1;
-    end;
+  if p3.valid & p3.op.kind = OP_R2T & p3.wait_push then
+    count := count + 1;
   end;
   return count;
 end;
 
-function CompletionsQueued(q: qp_t): 0..INGRESS_DEPTH;
-var
-  count: 0..INGRESS_DEPTH;
+function CompletionsQueued(q: qp_t): 0..1;
 begin
-  count := 0;
-  for i: ingress_index_t do
-    if i < ingress_count then
-      if ingress[i].kind = OP_COMPLETION & ingress[i].qp = q then
-        count := count + 1;
-      end;
-    end;
+  if ingress.valid & ingress.op.kind = OP_COMPLETION & ingress.op.qp = q then
+    return 1;
   end;
-  return count;
+  return 0;
 end;
 
 function InFlight(q: qp_t): boolean;
 begin
   return (p1.valid & p1.op.qp = q) | (p2.valid & p2.op.qp = q) | (p3.valid & p3.op.qp = q);
+end;
+
+function IsBuild(kind: op_kind_t): boolean;
+begin
+  return kind = OP_BUILD_R2T | kind = OP_BUILD_CMD;
+end;
+
+function BuildsInFlight(): 0..3;
+var
+  count: 0..3;
+begin
+  count := 0;
+  if grant_valid then
+    count := count + 1;
+  end;
+  if p1.valid & IsBuild(p1.op.kind) then
+    count := count + 1;
+  end;
+  if p2.valid & IsBuild(p2.op.kind) then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+
+-- P0: choose one operation
+
+function SecondRuleAllows(q: qp_t): boolean;
+begin
+  if !p1.valid | FAULT_NO_SECOND_ISSUE_RULE then
+    return true;
+  end;
+  if FAULT_SAME_QP_RULE then
+    return p1.op.qp != q;
+  end;
+  return false;
+end;
+
+function SlotFree(): boolean;
+begin
+  return !(p3.valid & p3.writes) | FAULT_NO_FIRST_ISSUE_RULE;
+end;
+
+-- Completions wait while a QP control access (here a disable) is in P1 to P3
+function CompletionLeaves(): boolean;
+begin
+  return ingress.valid & ingress.op.kind = OP_COMPLETION
+       & !(p1.valid & p1.op.kind = OP_DISABLE)
+       & !(p2.valid & p2.op.kind = OP_DISABLE)
+       & !(p3.valid & p3.op.kind = OP_DISABLE);
+end;
+
+function Choose(): issue_t;
+var
+  event_ok: boolean;
+  build_ok: boolean;
+  event_first: boolean;
+begin
+  event_ok := ingress.valid & ingress.op.kind != OP_COMPLETION
+            & SlotFree() & SecondRuleAllows(ingress.op.qp);
+  build_ok := grant_valid & SlotFree()
+            & exists q: qp_t do SecondRuleAllows(q) end;
+  if FAULT_WAITED_EVENT_FIRST then
+    event_first := event_ok & ingress.wait > 0;
+  else
+    event_first := event_ok & ingress.fresh;
+  end;
+
+  if event_ok & (event_first | !build_ok) then
+    return ISSUE_EVENT;
+  elsif build_ok then
+    return ISSUE_BUILD;
+  end;
+  return ISSUE_NONE;
+end;
+
+procedure Decide();
+begin
+  choice := Choose();
+  complete := CompletionLeaves();
 end;
 
 
@@ -229,16 +331,22 @@ begin
   undefine r;
   r.valid := true;
   r.op := s.op;
+  r.writes := false;
   r.descriptor := false;
   r.take_slot := false;
   r.wait_push := false;
   r.wait_pop := false;
   r.enable_clear := false;
+  if !isundefined(s.age) then
+    r.age := s.age + 1;
+  end;
 
+  -- Form the result and the macro writes
   switch s.op.kind
   case OP_ACK:
     if queue[q].enabled then
       d.room := ROOM_MAX;
+      r.writes := true;
     end;
 
   case OP_R2T:
@@ -246,16 +354,19 @@ begin
       -- rejected
     elsif d.remaining = 0 then
       d.remaining := LENGTH_MAX;
+      r.writes := true;
     else
       r.wait_push := true;
     end;
 
   case OP_CONFIG:
     d.setting := 1;
+    r.writes := true;
 
   case OP_DISABLE:
     r.enable_clear := true;
     d.remaining := 0;
+    r.writes := true;
 
   case OP_BUILD_R2T:
     if queue[q].enabled & d.remaining > 0 & d.room > 0 then
@@ -266,6 +377,7 @@ begin
         if d.remaining = 0 & WaitingOf(q) > 0 then
           d.remaining := LENGTH_MAX;
           r.wait_pop := true;
+          r.pop_index := OldestWaiting(q);
         end;
       end;
     end;
@@ -279,8 +391,10 @@ begin
   end;
 
   -- Every build that sends a PDU writes, because snd_nxt advances
+  if r.descriptor then
+    r.writes := true;
+  end;
   r.data := d;
-  r.writes := d != s.data | r.descriptor;
 
   -- Advance the sequential result
   golden[q].data := d;
@@ -311,27 +425,26 @@ begin
   undefine wait_queue[wait_count];
 end;
 
-procedure Commit(ring: boolean; ring_qp: qp_t; complete: boolean; complete_qp: qp_t);
+procedure Commit(ring: boolean);
 var
   q: qp_t;
   index: 0..WAIT_DEPTH;
 begin
-  -- Take the doorbell and completion unless P3 disables their QP
+  -- Take the doorbell and completion, both for QP 0, unless P3 disables it
+  q := FULL_QP;
   if ring then
-    if queue[ring_qp].enabled
-       & !(p3.valid & p3.op.qp = ring_qp & p3.enable_clear) then
-      queue[ring_qp].tail := host[ring_qp].tail;
-      host[ring_qp].posted := host[ring_qp].posted + 1;
+    if queue[q].enabled & !(p3.valid & p3.op.qp = q & p3.enable_clear) then
+      queue[q].tail := host[q].tail;
+      host[q].posted := host[q].posted + 1;
     end;
   end;
   if complete then
-    if queue[complete_qp].enabled
-       & !(p3.valid & p3.op.qp = complete_qp & p3.enable_clear) then
-      if FAULT_QUEUE_STATE_LAST_WRITER & p3.valid & p3.op.qp = complete_qp & p3.take_slot then
+    if queue[q].enabled & !(p3.valid & p3.op.qp = q & p3.enable_clear) then
+      if FAULT_QUEUE_STATE_LAST_WRITER & p3.valid & p3.op.qp = q & p3.take_slot then
         -- the build's update overwrites the count
       else
-        assert queue[complete_qp].credit < CREDIT_INIT "queue-depth credit above credit_init";
-        queue[complete_qp].credit := queue[complete_qp].credit + 1;
+        assert queue[q].credit < CREDIT_INIT "queue-depth credit above credit_init";
+        queue[q].credit := queue[q].credit + 1;
       end;
     end;
   end;
@@ -341,12 +454,19 @@ begin
   end;
   q := p3.op.qp;
 
+  -- Check the trace bound of an uncontended event
+  if !isundefined(p3.age) then
+    assert p3.age + 1 <= TRACE_EDGE_MAX "uncontended event late on the trace";
+  end;
+
   -- Write the record and the eligibility vector
   if p3.writes then
     memory[q] := p3.data;
   end;
-  queue[q].r2t_ready := p3.data.remaining > 0 & p3.data.room > 0;
-  queue[q].cmd_ready := p3.data.room > 0;
+  if p3.writes | IsBuild(p3.op.kind) then
+    queue[q].r2t_ready := p3.data.remaining > 0 & p3.data.room > 0;
+    queue[q].cmd_ready := p3.data.room > 0;
+  end;
 
   -- Push the descriptor
   if p3.descriptor then
@@ -359,14 +479,16 @@ begin
     host[q].outstanding := host[q].outstanding + 1;
   end;
 
-  -- Update the wait queue
+  -- Update the wait queue. A build pops the index that P2 found.
   if p3.wait_push then
     assert wait_count < WAIT_DEPTH "R2T arrives with the wait queue full";
     wait_queue[wait_count] := q;
     wait_count := wait_count + 1;
   end;
   if p3.wait_pop then
-    RemoveWaiting(OldestWaiting(q));
+    assert p3.pop_index < wait_count & wait_queue[p3.pop_index] = q
+      "build loads another QP's waiting R2T";
+    RemoveWaiting(p3.pop_index);
   end;
 
   -- Disable wins over a doorbell or completion in this cycle
@@ -393,73 +515,16 @@ end;
 
 -- One clock cycle
 
-procedure PushIngress(kind: op_kind_t; q: qp_t);
-begin
-  ingress[ingress_count].kind := kind;
-  ingress[ingress_count].qp := q;
-  ingress_count := ingress_count + 1;
-end;
-
-procedure PopIngress();
-begin
-  for i: ingress_index_t do
-    if i + 1 < ingress_count then
-      ingress[i] := ingress[i + 1];
-    end;
-  end;
-  ingress_count := ingress_count - 1;
-  undefine ingress[ingress_count];
-end;
-
-function MayIssue(o: op_t): boolean;
-begin
-  if p3.valid & p3.writes & !FAULT_NO_FIRST_ISSUE_RULE then
-    return false;
-  end;
-  if p1.valid & !FAULT_NO_SECOND_ISSUE_RULE then
-    if p1.op.qp = o.qp then
-      return false;
-    end;
-  end;
-  return true;
-end;
-
-procedure Cycle(arrival: arrival_t; arrival_qp: qp_t;
-                ring: boolean; ring_qp: qp_t;
-                grant: grant_t; grant_qp: qp_t);
+procedure Cycle(arrival: arrival_t; arrival_qp: qp_t; ring: boolean;
+                capture: boolean; build: build_kind_t; build_qp: qp_t);
 var
-  complete: boolean;
-  complete_qp: qp_t;
-  event_ready: boolean;
-  issue_event: boolean;
-  issue_build: boolean;
   next_p1: stage_t;
   next_p2: stage_t;
   next_p3: result_t;
 begin
-  -- Let a completion at the head of ingress leave without a slot
-  complete := false;
-  undefine complete_qp;
-  if ingress_count > 0 then
-    if ingress[0].kind = OP_COMPLETION then
-      complete := true;
-      complete_qp := ingress[0].qp;
-    end;
-  end;
-
-  -- Pick one source for P0. An event that has waited a cycle goes ahead
-  -- of a build.
-  event_ready := ingress_count > 0 & !complete;
-  issue_event := false;
-  issue_build := false;
-  if event_ready & ingress_wait > 0 & !FAULT_BUILDS_FIRST then
-    issue_event := MayIssue(ingress[0]);
-  end;
-  if !issue_event & grant_valid then
-    issue_build := MayIssue(grant_op);
-  end;
-  if !issue_event & !issue_build & event_ready then
-    issue_event := MayIssue(ingress[0]);
+  -- Hold to two grants in flight
+  if capture then
+    assert BuildsInFlight() <= 1 "more than two grants in flight";
   end;
 
   -- P2 to P3
@@ -478,21 +543,26 @@ begin
     else
       undefine next_p2.raw;
     end;
-    if p3.valid then
-      if p3.op.qp = p1.op.qp then
-        next_p2.data := p3.data;
-      end;
+    if p3.valid & p3.writes & p3.op.qp = p1.op.qp then
+      next_p2.data := p3.data;
+    end;
+    if !isundefined(p1.age) then
+      next_p2.age := p1.age + 1;
     end;
   end;
 
   -- P0 to P1, reading the record
   undefine next_p1;
-  next_p1.valid := issue_event | issue_build;
-  if issue_event then
-    next_p1.op := ingress[0];
+  next_p1.valid := choice != ISSUE_NONE;
+  if choice = ISSUE_EVENT then
+    next_p1.op := ingress.op;
+    if ingress.fresh & CHECK_WAITS then
+      next_p1.age := ingress.wait + 2;
+    end;
   end;
-  if issue_build then
-    next_p1.op := grant_op;
+  if choice = ISSUE_BUILD then
+    next_p1.op.qp := build_qp;
+    next_p1.op.kind := (build = BUILD_R2T) ? OP_BUILD_R2T : OP_BUILD_CMD;
   end;
   if next_p1.valid then
     assert !(p3.valid & p3.writes) "macro read and written in one cycle";
@@ -500,54 +570,81 @@ begin
   end;
 
   -- P3
-  Commit(ring, ring_qp, complete, complete_qp);
+  Commit(ring);
   p1 := next_p1;
   p2 := next_p2;
   p3 := next_p3;
 
   -- Ingress
-  if complete | issue_event then
-    PopIngress();
-    ingress_wait := 0;
-  elsif ingress_count > 0 then
-    assert ingress_wait < (CHECK_STREAM_LATENCY ? STREAM_EVENT_WAIT_MAX : EVENT_WAIT_MAX)
-      "event waits too long for P0";
-    ingress_wait := ingress_wait + 1;
+  if complete | choice = ISSUE_EVENT then
+    undefine ingress;
+    ingress.valid := false;
+    ingress.wait := 0;
+  elsif ingress.valid & ingress.op.kind != OP_COMPLETION then
+    if CHECK_WAITS then
+      assert ingress.wait < EVENT_WAIT_MAX "event waits too long for P0";
+      ingress.wait := ingress.wait + 1;
+    else
+      ingress.wait := 1;
+    end;
   end;
-  if arrival != ARRIVE_NONE then
+  if arrival = ARRIVE_NONE then
+    if quiet < QUIET_MAX then
+      quiet := quiet + 1;
+    end;
+  else
+    ingress.valid := true;
+    ingress.op.qp := arrival_qp;
+    ingress.wait := 0;
     switch arrival
     case ARRIVE_ACK:
-      PushIngress(OP_ACK, arrival_qp);
+      ingress.op.kind := OP_ACK;
     case ARRIVE_R2T:
-      PushIngress(OP_R2T, arrival_qp);
+      ingress.op.kind := OP_R2T;
     case ARRIVE_CONFIG:
-      PushIngress(OP_CONFIG, arrival_qp);
+      ingress.op.kind := OP_CONFIG;
     case ARRIVE_DISABLE:
-      PushIngress(OP_DISABLE, arrival_qp);
+      ingress.op.kind := OP_DISABLE;
       host[arrival_qp].software := SW_CLOSING;
     case ARRIVE_COMPLETION:
-      PushIngress(OP_COMPLETION, arrival_qp);
-      host[arrival_qp].outstanding := host[arrival_qp].outstanding - 1;
+      ingress.op.kind := OP_COMPLETION;
+      if host[arrival_qp].software != SW_CLOSED then
+        host[arrival_qp].outstanding := host[arrival_qp].outstanding - 1;
+      end;
     end;
+    if arrival != ARRIVE_COMPLETION then
+      ingress.fresh := quiet = QUIET_MAX;
+    end;
+    quiet := 0;
   end;
 
   -- Arbiter
-  if issue_build then
+  if choice = ISSUE_BUILD then
     grant_valid := false;
-    undefine grant_op;
     grant_wait := 0;
-  elsif grant_valid then
+  elsif grant_valid & CHECK_WAITS then
     assert grant_wait < GRANT_WAIT_MAX "granted build waits too long for P0";
     grant_wait := grant_wait + 1;
   end;
-  if pace > 0 then
+
+  -- Pace grants by tokens, one added in every fourth cycle
+  if CHECK_STREAM_LATENCY then
+    if phase = TOKEN_PERIOD - 1 then
+      if !capture & tokens < TOKEN_MAX then
+        tokens := tokens + 1;
+      end;
+    elsif capture then
+      tokens := tokens - 1;
+    end;
+    phase := (phase + 1) % TOKEN_PERIOD;
+  end;
+  if capture then
+    pace := GRANT_SPACING - 1;
+  elsif pace > 0 then
     pace := pace - 1;
   end;
-  if grant != GRANT_NONE then
+  if capture then
     grant_valid := true;
-    grant_op.qp := grant_qp;
-    grant_op.kind := (grant = GRANT_R2T) ? OP_BUILD_R2T : OP_BUILD_CMD;
-    pace := GRANT_SPACING - 1;
   end;
 end;
 
@@ -574,20 +671,19 @@ end;
 
 function ArrivalAllowed(arrival: arrival_t; q: qp_t): boolean;
 begin
-  if CHECK_STREAM_LATENCY & arrival != ARRIVE_NONE then
-    return q != FULL_QP & (arrival = ARRIVE_ACK | arrival = ARRIVE_R2T)
-         & ingress_count = 0 & R2tsInFlight() < WAIT_DEPTH
-         & !(p1.valid & p1.op.kind != OP_BUILD_R2T)
-         & !(p2.valid & p2.op.kind != OP_BUILD_R2T)
-         & !(p3.valid & p3.op.kind != OP_BUILD_R2T);
-  end;
   if arrival = ARRIVE_NONE then
     return q = FULL_QP;
   end;
-  if q != FULL_QP & arrival != ARRIVE_ACK & arrival != ARRIVE_R2T then
+
+  -- Take an event only into an empty ingress. The second entry of the
+  -- design's buffer is left out to keep the run short.
+  if ingress.valid then
     return false;
   end;
-  if ingress_count = INGRESS_DEPTH then
+  if CHECK_STREAM_LATENCY & q = FULL_QP then
+    return false;
+  end;
+  if q != FULL_QP & arrival != ARRIVE_ACK & arrival != ARRIVE_R2T then
     return false;
   end;
 
@@ -603,7 +699,8 @@ begin
   case ARRIVE_DISABLE:
     return host[q].software = SW_OPEN;
   case ARRIVE_COMPLETION:
-    return host[q].software = SW_OPEN & host[q].outstanding > 0;
+    -- The target can still complete commands behind a disable
+    return host[q].software != SW_CLOSED & host[q].outstanding > 0;
   end;
   return false;
 end;
@@ -612,28 +709,53 @@ end;
 -- SQ_SIZE - 1 commands busy
 function RingAllowed(): boolean;
 begin
-  return (host[FULL_QP].software = SW_OPEN | host[FULL_QP].software = SW_CLOSING)
+  return !CHECK_STREAM_LATENCY
+       & (host[FULL_QP].software = SW_OPEN | host[FULL_QP].software = SW_CLOSING)
        & host[FULL_QP].posted + host[FULL_QP].outstanding < SQ_SIZE - 1;
 end;
 
+-- Outside the stream check any grant three cycles after the last is allowed,
+-- which includes every grant that the tokens allow
+function CaptureAllowed(): boolean;
+begin
+  return pace = 0 & (!CHECK_STREAM_LATENCY | tokens > 0)
+       & (!grant_valid | choice = ISSUE_BUILD);
+end;
+
+-- The arbiter may grant any QP in any class. The QP and class matter only
+-- from P0 on, so they are chosen when the build issues.
+function BuildAllowed(build: build_kind_t; q: qp_t): boolean;
+begin
+  if choice != ISSUE_BUILD then
+    return build = BUILD_R2T & q = FULL_QP;
+  end;
+  if !SecondRuleAllows(q) then
+    return false;
+  end;
+  if CHECK_STREAM_LATENCY then
+    return build = BUILD_R2T & q = FULL_QP;
+  end;
+  return build = BUILD_R2T | q = FULL_QP;
+end;
+
 ruleset arrival: arrival_t; arrival_qp: qp_t; ring: boolean;
-        grant: grant_t; grant_qp: qp_t do
+        capture: boolean; build: build_kind_t; build_qp: qp_t do
 
   rule "clock"
-    ArrivalAllowed(arrival, arrival_qp)
-    & (!ring | (RingAllowed() & !CHECK_STREAM_LATENCY))
-    & (grant = GRANT_NONE ? grant_qp = FULL_QP
-       : (!grant_valid & pace = 0 & (grant = GRANT_R2T | grant_qp = FULL_QP)
-          & (!CHECK_STREAM_LATENCY | (grant = GRANT_R2T & grant_qp = FULL_QP))))
+    BuildAllowed(build, build_qp)
+    & (!capture | CaptureAllowed())
+    & (!ring | RingAllowed())
+    & ArrivalAllowed(arrival, arrival_qp)
   ==>
   begin
     if ring then
       host[FULL_QP].tail := (host[FULL_QP].tail + 1) % SQ_SIZE;
     end;
-    Cycle(arrival, arrival_qp, ring, FULL_QP, grant, grant_qp);
+    Cycle(arrival, arrival_qp, ring, capture, build, build_qp);
     for q: qp_t do
       Rebase(q);
     end;
+    Decide();
   end;
 
 end;
@@ -645,15 +767,22 @@ startstate "reset and enable"
 begin
   undefine wait_queue;
   undefine ingress;
-  undefine grant_op;
   undefine p1;
   undefine p2;
   undefine p3;
   wait_count := 0;
-  ingress_count := 0;
-  ingress_wait := 0;
+  ingress.valid := false;
+  ingress.wait := 0;
+  quiet := 0;
   grant_valid := false;
   grant_wait := 0;
+  if CHECK_STREAM_LATENCY then
+    phase := 0;
+    tokens := 1;
+  else
+    undefine phase;
+    undefine tokens;
+  end;
   pace := 0;
   p1.valid := false;
   p2.valid := false;
@@ -681,6 +810,7 @@ begin
     host[q].posted := 0;
     host[q].outstanding := 0;
   end;
+  Decide();
 end;
 
 
