@@ -14,6 +14,9 @@ PNR_CMD = $(PNR) -no_splash -threads $(THREADS) -exit
 # Simulation: cell and SRAM models, sources, then plusargs; four-state
 SIM_CMD = $(SIM) sim --threads $(THREADS) --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP)
 
+# Gate-level simulation: the scripts in tests/ add the top, the files and the plusargs
+GATESIM_CMD = $(SIM) sim --threads $(THREADS) --timescale $(BENCH_TIMESCALE) -nospecify
+
 # Equivalence reference: the RTL read word by word, without the scan outputs, which only
 # the layout drives
 EQUIV_REF_CMD = $(SYNTH) ref --top $(DESIGN_TOP) --remove-port scan_out --threads $(THREADS) \
