@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := gds
 
 include tools/tools.mk
 
@@ -20,7 +20,11 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 THREADS ?= 4
 
 SDC_FILE := constraints/$(DESIGN_TOP)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN_TOP)_shift.sdc
 SIM_MODELS = $(wildcard model/*.v)
+MACROS := $(call design_key,["macros"])
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 
 # Cells that neither synthesis nor repair may choose
 # DFFHQx4 has no scan twin, scan flops and clock gates come from the scan step or the RTL,
@@ -30,7 +34,7 @@ DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_
 # Price of SLVT's leakage in synthesis, which holds its share of cells down
 SLVT_PRICE := 0.04
 
-export DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE
+export DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT GATESIM_CMD
 export SYNTH_SDC = $(SDC_FILE)
 export SYNTH_DIR = $(BUILD_DIR)
 
@@ -40,12 +44,37 @@ FLOOR_INPUTS = $(BUILD_DIR)/synth.v $(SDC_FILE) flow/setup.tcl flow/scan.tcl \
 	flow/$(DESIGN_TOP)/pins.tcl flow/$(DESIGN_TOP)/pin_order.txt
 PLACE_INPUTS = $(BUILD_DIR)/floorplan.def $(SDC_FILE) flow/setup.tcl flow/scan.tcl \
 	flow/$(DESIGN_TOP)/config.tcl flow/$(DESIGN_TOP)/place.tcl
+ROUTED_SCRIPTS = $(SDC_FILE) $(SDC_SHIFT) flow/setup.tcl flow/$(DESIGN_TOP)/config.tcl \
+	flow/$(DESIGN_TOP)/modes.tcl flow/$(DESIGN_TOP)/report.tcl
+CTS_INPUTS = $(BUILD_DIR)/place.def $(ROUTED_SCRIPTS) flow/$(DESIGN_TOP)/clock.tcl
+ROUTE_INPUTS = $(BUILD_DIR)/cts.def $(ROUTED_SCRIPTS) flow/$(DESIGN_TOP)/route.tcl
+ECO_INPUTS = $(BUILD_DIR)/route.def $(ROUTED_SCRIPTS) flow/$(DESIGN_TOP)/eco.tcl
+FINAL_INPUTS = $(BUILD_DIR)/eco.def $(ROUTED_SCRIPTS) flow/$(DESIGN_TOP)/finish.tcl $(SIGNOFF_CONFIG)
 
-.PHONY: synth floorplan place early check-floorplan check-netlists check-faults picture equiv model bench function ci clean FORCE
+# Layouts of the LVT and SLVT cells for the GDS, the macros' left empty
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL,$(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_*.lef)) \
+	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS = $(foreach flavour,L SL,$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_*.gds))
+GDS_INPUTS = $(BUILD_DIR)/final.def flow/merge_gds.py $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(GDS_CELLS)
+
+# Results depend on the thread count, so each stage's signature holds it
+STAGE_SETTINGS = $(DONT_USE_CELLS) threads $(THREADS)
+
+# Time each stage and note its peak memory in its log, where GNU time is installed
+STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
+STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
+
+.PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
+	check-faults scan-shift reset-xcheck sim-faults picture equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # Stage signatures
 # A signature holds a hash of the stage's inputs and settings, and is rewritten only when that
@@ -57,27 +86,85 @@ define signature
 endef
 
 $(BUILD_DIR)/synth.sig: FORCE
-	$(call signature,$(SYNTH_INPUTS),$(DONT_USE_CELLS) $(SLVT_PRICE))
+	$(call signature,$(SYNTH_INPUTS),$(STAGE_SETTINGS) $(SLVT_PRICE))
 
 $(BUILD_DIR)/floorplan.sig: $(BUILD_DIR)/synth.v FORCE
-	$(call signature,$(FLOOR_INPUTS),$(DONT_USE_CELLS))
+	$(call signature,$(FLOOR_INPUTS),$(STAGE_SETTINGS))
 
 $(BUILD_DIR)/place.sig: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call signature,$(PLACE_INPUTS),$(DONT_USE_CELLS))
+	$(call signature,$(PLACE_INPUTS),$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/cts.sig: $(BUILD_DIR)/place.odb FORCE
+	$(call signature,$(CTS_INPUTS),$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/route.sig: $(BUILD_DIR)/cts.odb FORCE
+	$(call signature,$(ROUTE_INPUTS),$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/eco.sig: $(BUILD_DIR)/route.odb FORCE
+	$(call signature,$(ECO_INPUTS),$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/final.sig: $(BUILD_DIR)/eco.odb FORCE
+	$(call signature,$(FINAL_INPUTS),$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/gds.sig: $(BUILD_DIR)/final.odb FORCE
+	$(call signature,$(GDS_INPUTS),$(MACROS))
 
 # Stages
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sig
 	@echo "make: synthesis of $(DESIGN_TOP)"
 	@rm -rf $(BUILD_DIR)/stages
-	$(SYNTH_CMD) 2>&1 | tee $(BUILD_DIR)/synth.log
+	$(STAGE_TIME) $(SYNTH_CMD) 2>&1 | tee $(BUILD_DIR)/synth.log
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.sig
 	@echo "make: floorplan"
-	$(PNR_CMD) flow/$(DESIGN_TOP)/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
+	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.sig
 	@echo "make: placement"
-	$(PNR_CMD) flow/$(DESIGN_TOP)/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
+	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sig
+	@echo "make: clock tree"
+	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/clock.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sig
+	@echo "make: routing"
+	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sig
+	@echo "make: ECO on the routed design"
+	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sig
+	@echo "make: final checks, extraction and reports"
+	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/finish.tcl 2>&1 | tee $(BUILD_DIR)/final.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sig
+	@echo "make: GDS"
+	$(STAGE_TIME) $(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --def $(BUILD_DIR)/final.def \
+		--top $(DESIGN_TOP) $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--allow-empty '$(subst $(eval) ,|,$(strip $(MACROS)))' --out $@ 2>&1 | tee $(BUILD_DIR)/gds.log
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, since with several corners
+# loaded a view takes clock-to-output times from the wrong one. The views are timed without the
+# SDC's input drivers, which the integrating level sets itself.
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+views: $(BUILD_DIR)/final.gds
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	@echo "make: abstract and netlist"
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_ABSTRACT=1 $(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+	@for corner in $(VIEW_CORNERS); do \
+		echo "make: timing view at $$corner"; \
+		VIEWS_DIR=$(VIEWS_DIR) FLOW_CORNER=$$corner SDC_DRIVERS=0 $(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl \
+			> $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+		tail -1 $(VIEWS_DIR)/$$corner.log; \
+	done
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP).spef
+	cp $(SDC_FILE) $(SDC_SHIFT) $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
 
 # Checks
 early: place
@@ -87,6 +174,11 @@ early: place
 check-floorplan: place
 	openroad -no_init -threads $(THREADS) -exit flow/checks/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
 
+# Hold the final layout to the same targets
+check-final: $(BUILD_DIR)/final.odb
+	CHECK_DEF=$(BUILD_DIR)/final.def openroad -no_init -threads $(THREADS) -exit flow/checks/check_floorplan.tcl 2>&1 | \
+		tee $(BUILD_DIR)/check_final.log
+
 # Look for the withdrawn 256x128 SRAM in every netlist that the flow wrote
 check-netlists: place
 	flow/checks/check_netlists.sh $(BUILD_DIR)
@@ -95,9 +187,9 @@ check-netlists: place
 check-faults: place
 	THREADS=$(THREADS) flow/checks/run_faults.sh $(BUILD_DIR)
 
-# Draw the placed layout, supply wires hidden
-picture: place
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=$(BUILD_DIR)/layout_full.png \
+# Draw the routed layout, supply wires hidden
+picture: $(BUILD_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(BUILD_DIR)/layout_full.png \
 		openroad -no_init -exit flow/picture.tcl
 	convert $(BUILD_DIR)/layout_full.png -resize 800x -colors 64 doc/images/layout.png
 
@@ -115,6 +207,17 @@ equiv: place
 	echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	$(EQUIV_X_RULE) >> $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_CMD) 2>&1 | tee $(EQUIV_DIR)/run.log
+
+# Shift every scan chain and reset from unknown state in the final netlist, and show that both
+# simulations fail on their planted faults
+scan-shift: $(BUILD_DIR)/final.odb
+	tests/run_scan_shift.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt
+
+reset-xcheck: $(BUILD_DIR)/final.odb
+	tests/run_reset_xcheck.sh $(BUILD_DIR)/final.v
+
+sim-faults: $(BUILD_DIR)/final.odb
+	tests/run_sim_faults.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt
 
 # Murphi models, with each deliberate fault's counterexample
 model:
@@ -135,6 +238,22 @@ bench:
 # Function checks of the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Every check of the sign-off command, both modes and every corner
+signoff-run: $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN_TOP)
+
+# Rebuild the level to GDS and judge it, every step run even after a failure
+SIGNOFF_STEPS := gds signoff-run check-final check-netlists scan-shift reset-xcheck sim-faults
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Continuous integration, every step run even after a failure
 CI_STEPS := function place check-floorplan check-netlists check-faults equiv early

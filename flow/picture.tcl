@@ -10,11 +10,16 @@ foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef]] {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Remove the supply wires from this copy, since they hide the cells
+# Remove the supply wires and pins from this copy, since they hide the cells
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
+        }
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                odb::dbBPin_destroy $pin
+            }
         }
     }
 }

@@ -58,32 +58,71 @@ proc swap_scan_flops {} {
     puts "scan: $swapped flops swapped, $gates clock gates joined to scan_en"
 }
 
-# Order one clock's scan flops into chains of equal length by location
-# Each chain takes a horizontal band and runs through it in strips, alternating direction.
+# Order flops by location, in horizontal strips run in turn east and west
+proc snake_order {points} {
+    set bottom [tcl::mathfunc::min {*}[lmap point $points { lindex $point 2 }]]
+    set keyed {}
+    foreach point $points {
+        lassign $point inst x y
+        set strip [expr {int(($y - $bottom) / $::scan_strip_height)}]
+        lappend keyed [list $point $strip [expr {$strip % 2 ? -$x : $x}]]
+    }
+    set keyed [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+    return [lmap item $keyed { lindex $item 0 }]
+}
+
+# Order one clock's scan flops into chains of equal length, one clock branch after another
+# Flops on one gated or ungated branch of the tree are clocked closely together, so keeping a
+# branch's flops together on the chain leaves few shift paths that cross branches, which
+# would each need hold buffers. Each branch is run through by location, and from the south-west
+# corner on, the next branch is the one whose nearer end lies closest to where the chain stands.
 proc order_chains {insts count} {
+    # Group the flops by clock net, each in location order
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set points {}
+    set branches [dict create]
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        lappend points [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set clock_net [[[$inst findITerm CLK] getNet] getName]
+        dict lappend branches $clock_net [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    set points [lsort -real -index 2 $points]
-    set total [llength $points]
+    dict for {clock_net points} $branches {
+        dict set branches $clock_net [snake_order $points]
+    }
+
+    # Join the branches, nearest first
+    set ordered {}
+    set here {0.0 0.0}
+    while {[dict size $branches]} {
+        set best ""
+        dict for {clock_net points} $branches {
+            foreach {end reverse} {0 0 end 1} {
+                lassign [lindex $points $end] inst x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $clock_net $reverse]
+                }
+            }
+        }
+        lassign $best distance clock_net reverse
+        set points [dict get $branches $clock_net]
+        if {$reverse} {
+            set points [lreverse $points]
+        }
+        lappend ordered {*}$points
+        set here [lrange [lindex $points end] 1 2]
+        dict unset branches $clock_net
+        set driver [[[ord::get_db_block] findNet $clock_net] getFirstOutput]
+        set branch [expr {$driver eq "NULL" ? $clock_net : [[$driver getInst] getName]}]
+        puts [format "scan: branch of %s, %d flops" $branch [llength $points]]
+    }
+
+    # Cut the order into chains of equal length
+    set total [llength $ordered]
     set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
-        set band [lrange $points $first $last]
-        set bottom [lindex $band 0 2]
-        set ordered {}
-        foreach point $band {
-            lassign $point inst x y
-            set strip [expr {int(($y - $bottom) / $::scan_strip_height)}]
-            set key [expr {$strip % 2 ? -$x : $x}]
-            lappend ordered [list $inst $strip $key]
-        }
-        set ordered [lsort -integer -index 1 [lsort -real -index 2 $ordered]]
-        lappend chains [lmap item $ordered { lindex $item 0 }]
+        lappend chains [lmap point [lrange $ordered $first $last] { lindex $point 0 }]
     }
     return $chains
 }

@@ -37,10 +37,17 @@ foreach lef $macro_lefs {
 puts "flow: [llength $macro_lefs] macro shapes read"
 
 # Load the slow and fast corners, LVT throughout and SLVT for logic
-# The SRAMs have one typical view, which serves both corners.
-define_corners slow fast
+# The SRAMs have one typical view, which serves every corner. FLOW_CORNER loads one corner
+# alone, as a timing view needs.
+set processes {slow SS typical TT fast FF}
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corners [list $::env(FLOW_CORNER)]
+}
+define_corners {*}$corners
 set flavours {LVT {AO INVBUF OA SEQ SIMPLE} SLVT {AO OA SIMPLE}}
-foreach {corner process} {slow SS fast FF} {
+foreach corner $corners {
+    set process [dict get $processes $corner]
     foreach {flavour groups} $flavours {
         foreach group $groups {
             read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib*]

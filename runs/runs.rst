@@ -35,3 +35,12 @@ otherwise. Area is the standard-cell area without the SRAMs.
      - 
      - 
      - 13,097 um2 at synthesis
+   * - r03
+     - after 8682365
+     - GDS
+     - +79.4 ps
+     - 0
+     - +6.7 ps at FF
+     - 0
+     - 0
+     - 15,840 um2

@@ -60,6 +60,50 @@ reason = "The core reads a FIFO word only once the synchronized write pointer sh
 [power]
 workload = "test=workload"
 
+# Bump points of the chip
+# The bumps stand on a grid of 27 um, which is 2.5 pitches of the M8 and M9 straps (10.8 um),
+# centred on the die in three rows 54 um apart. VDD and VSS alternate along each row and from
+# row to row, so each rail has a bump every 54 um. A bump's 16 um pad is fed at three points
+# (its middle and 7.2 um above and below) on each M9 strap of its rail that lies wholly under it.
+sources.VDD = [
+    ["M9", 15.56, 7.65], ["M9", 15.56, 14.85], ["M9", 15.56, 22.05], ["M9", 69.56, 7.65],
+    ["M9", 69.56, 14.85], ["M9", 69.56, 22.05], ["M9", 123.56, 7.65], ["M9", 123.56, 14.85],
+    ["M9", 123.56, 22.05], ["M9", 177.56, 7.65], ["M9", 177.56, 14.85], ["M9", 177.56, 22.05],
+    ["M9", 231.56, 7.65], ["M9", 231.56, 14.85], ["M9", 231.56, 22.05], ["M9", 37.16, 61.65],
+    ["M9", 37.16, 68.85], ["M9", 37.16, 76.05], ["M9", 47.96, 61.65], ["M9", 47.96, 68.85],
+    ["M9", 47.96, 76.05], ["M9", 91.16, 61.65], ["M9", 91.16, 68.85], ["M9", 91.16, 76.05],
+    ["M9", 101.96, 61.65], ["M9", 101.96, 68.85], ["M9", 101.96, 76.05], ["M9", 145.16, 61.65],
+    ["M9", 145.16, 68.85], ["M9", 145.16, 76.05], ["M9", 155.96, 61.65], ["M9", 155.96, 68.85],
+    ["M9", 155.96, 76.05], ["M9", 199.16, 61.65], ["M9", 199.16, 68.85], ["M9", 199.16, 76.05],
+    ["M9", 209.96, 61.65], ["M9", 209.96, 68.85], ["M9", 209.96, 76.05], ["M9", 253.16, 61.65],
+    ["M9", 253.16, 68.85], ["M9", 253.16, 76.05], ["M9", 263.96, 61.65], ["M9", 263.96, 68.85],
+    ["M9", 263.96, 76.05], ["M9", 15.56, 115.65], ["M9", 15.56, 122.85], ["M9", 15.56, 130.05],
+    ["M9", 69.56, 115.65], ["M9", 69.56, 122.85], ["M9", 69.56, 130.05], ["M9", 123.56, 115.65],
+    ["M9", 123.56, 122.85], ["M9", 123.56, 130.05], ["M9", 177.56, 115.65], ["M9", 177.56, 122.85],
+    ["M9", 177.56, 130.05], ["M9", 231.56, 115.65], ["M9", 231.56, 122.85], ["M9", 231.56, 130.05]
+]
+sources.VSS = [
+    ["M9", 34.56, 7.65], ["M9", 34.56, 14.85], ["M9", 34.56, 22.05], ["M9", 45.36, 7.65],
+    ["M9", 45.36, 14.85], ["M9", 45.36, 22.05], ["M9", 88.56, 7.65], ["M9", 88.56, 14.85],
+    ["M9", 88.56, 22.05], ["M9", 99.36, 7.65], ["M9", 99.36, 14.85], ["M9", 99.36, 22.05],
+    ["M9", 142.56, 7.65], ["M9", 142.56, 14.85], ["M9", 142.56, 22.05], ["M9", 153.36, 7.65],
+    ["M9", 153.36, 14.85], ["M9", 153.36, 22.05], ["M9", 196.56, 7.65], ["M9", 196.56, 14.85],
+    ["M9", 196.56, 22.05], ["M9", 207.36, 7.65], ["M9", 207.36, 14.85], ["M9", 207.36, 22.05],
+    ["M9", 250.56, 7.65], ["M9", 250.56, 14.85], ["M9", 250.56, 22.05], ["M9", 261.36, 7.65],
+    ["M9", 261.36, 14.85], ["M9", 261.36, 22.05], ["M9", 12.96, 61.65], ["M9", 12.96, 68.85],
+    ["M9", 12.96, 76.05], ["M9", 66.96, 61.65], ["M9", 66.96, 68.85], ["M9", 66.96, 76.05],
+    ["M9", 120.96, 61.65], ["M9", 120.96, 68.85], ["M9", 120.96, 76.05], ["M9", 174.96, 61.65],
+    ["M9", 174.96, 68.85], ["M9", 174.96, 76.05], ["M9", 228.96, 61.65], ["M9", 228.96, 68.85],
+    ["M9", 228.96, 76.05], ["M9", 34.56, 115.65], ["M9", 34.56, 122.85], ["M9", 34.56, 130.05],
+    ["M9", 45.36, 115.65], ["M9", 45.36, 122.85], ["M9", 45.36, 130.05], ["M9", 88.56, 115.65],
+    ["M9", 88.56, 122.85], ["M9", 88.56, 130.05], ["M9", 99.36, 115.65], ["M9", 99.36, 122.85],
+    ["M9", 99.36, 130.05], ["M9", 142.56, 115.65], ["M9", 142.56, 122.85], ["M9", 142.56, 130.05],
+    ["M9", 153.36, 115.65], ["M9", 153.36, 122.85], ["M9", 153.36, 130.05], ["M9", 196.56, 115.65],
+    ["M9", 196.56, 122.85], ["M9", 196.56, 130.05], ["M9", 207.36, 115.65], ["M9", 207.36, 122.85],
+    ["M9", 207.36, 130.05], ["M9", 250.56, 115.65], ["M9", 250.56, 122.85], ["M9", 250.56, 130.05],
+    ["M9", 261.36, 115.65], ["M9", 261.36, 122.85], ["M9", 261.36, 130.05]
+]
+
 # The interface adds evt_credit beside the core outputs that the limits list, with their budget.
 [[timing.port]]
 name = ["evt_credit"]

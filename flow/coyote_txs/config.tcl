@@ -1,10 +1,11 @@
 # Coyote-TXS layout settings
 
-# Outline
+# Outline, fixed at RTL freeze
+# The core is the one that 53% utilization of the frozen netlist gave, 4,937 sites by 494 rows.
 # The margin is a multiple of both the row height and the M4 pitch, so that the SRAM pins of a
 # row flush with the core edge lie on M4 tracks.
-set utilization 0.53
-set aspect_ratio 0.5
+set die_width 270.918
+set die_height 137.700
 set core_margin 2.16
 
 # Macro row, west to east

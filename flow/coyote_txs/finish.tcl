@@ -20,6 +20,16 @@ global_connect
 check_supplies
 save_stage final
 
+# Write the netlist for gate-level simulation, physical cells left out
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        dict set physical [$master getName] 1
+    }
+}
+write_verilog -remove_cells [dict keys $physical] $build_dir/final.v
+
 # Extract once and time both modes at both corners on it
 # The kit has one set of extraction rules, which serves the slow and the fast corner alike.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -50,41 +60,44 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Write the feed points where a chip's bumps meet the M9 pins
-# Bumps stand 50 um apart along each M9 stripe of their rail, centered on the block's height, so
-# that the drop is read as a chip feeds the block rather than over the whole length of its pins.
+# Write a rail's feed points, which are the bump points of the sign-off configuration
+# Each point is fed over a square as wide as the M9 strap under it, as the sign-off feeds it.
 proc write_sources {net volts file} {
-    set bump_pitch 50.0
-    set bump_size 16.0
+    set channel [open signoff/$::design_top.toml]
+    set text [read $channel]
+    close $channel
+    if {![regexp "\nsources\\.$net = \\\[(.*?)\n\\\]" $text -> list]} {
+        stop_flow "the sign-off configuration gives no sources for $net"
+    }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set stripes {}
-    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
-                    lappend stripes [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-                        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-                }
+    set boxes {}
+    foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend boxes $box
             }
         }
     }
-    set stripes [lsort -unique $stripes]
     set channel [open $file w]
     set count 0
-    foreach stripe $stripes {
-        lassign $stripe x bottom top
-        set rows [expr {int(floor(($top - $bottom) / $bump_pitch)) + 1}]
-        set first [expr {$bottom + ($top - $bottom - ($rows - 1) * $bump_pitch) / 2}]
-        for {set row 0} {$row < $rows} {incr row} {
-            puts $channel [format "%.3f, %.3f, %.1f, %.3f" $x [expr {$first + $row * $bump_pitch}] $bump_size $volts]
-            incr count
+    foreach {match layer x y} [regexp -all -inline {\["(\w+)", ([-0-9.]+), ([-0-9.]+)\]} $list] {
+        set size 0.0
+        foreach box $boxes {
+            if {[$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax] && [$box yMin] <= $y * $dbu && $y * $dbu <= [$box yMax]} {
+                set size [expr {double(min([$box getDX], [$box getDY])) / $dbu}]
+            }
         }
+        if {$layer ne "M9" || $size == 0.0} {
+            stop_flow "the feed point $layer $x $y lies on no M9 strap of $net"
+        }
+        puts $channel [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
+        incr count
     }
     close $channel
     if {!$count} {
-        stop_flow "no M9 pin on $net"
+        stop_flow "no feed point for $net"
     }
-    puts "final: $count feed points on [llength $stripes] M9 stripes of $net"
+    puts "final: $count feed points on $net"
 }
 
 # Report the static drop on each rail against 3% of the supply

@@ -35,8 +35,7 @@ if {[llength $macros] != $macro_count} {
 puts [format "floorplan: %d instances, cell area %.1f um2, macro area %.1f um2" \
     [llength [$block getInsts]] $cell_area $macro_area]
 
-# Size the core at the starting utilization, about 2:1
-# The macro row sets the least width. Below it the core keeps the row's width and grows taller.
+# Take the fixed outline, with the core on whole sites and rows
 set master [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
@@ -49,26 +48,31 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-if {$core_width < $row_width} {
-    puts [format "floorplan: the macro row (%.2f um) is wider than a 2:1 core (%.2f um), so the core takes the row's width" \
-        $row_width $core_width]
-    set core_width $row_width
-}
-set core_height [expr {$core_area / $core_width}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_lx $core_margin
 set core_ly $core_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
+set core_ux [expr {$die_width - $core_margin}]
+set core_uy [expr {$die_height - $core_margin}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+foreach {size step what} [list $core_width $site_width sites $core_height $row_height rows] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        stop_flow [format "the core's %.3f um is no whole number of %s" $size $what]
+    }
+}
+if {$core_width < $row_width} {
+    stop_flow [format "the macro row (%.2f um) is wider than the core (%.2f um)" $row_width $core_width]
+}
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 puts [format "floorplan: core %.2f x %.2f um, aspect %.2f" $core_width $core_height [expr {$core_height / $core_width}]]
+
+# Report the utilization that the netlist reaches in the fixed core
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {$core_width * $core_height}]]
 
 # Find a macro by the instance of its wrapper
 proc find_macro {name} {
