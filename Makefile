@@ -237,7 +237,7 @@ bench:
 
 # Function checks of the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Every check of the sign-off command, both modes and every corner
 signoff-run: $(BUILD_DIR)/final.gds

@@ -2,7 +2,8 @@ r03 Routed to GDS by make
 =========================
 
 The whole flow, from synthesis to GDS, run by ``make`` at 4 threads on the
-working tree after commit 8682365 plus the changes listed below. It is compared
+working tree after commit 8682365 plus the changes listed below, which commit
+053c743 holds with no other change to a flow input. It is compared
 with the first routed layout, which was made from the working tree after commit
 66aa403 by the same clock tree, routing, ECO and final scripts run one at a
 time, with the earlier power grid and scan order. Between the two, commit

@@ -36,7 +36,7 @@ otherwise. Area is the standard-cell area without the SRAMs.
      - 
      - 13,097 um2 at synthesis
    * - r03
-     - after 8682365
+     - 053c743
      - GDS
      - +79.4 ps
      - 0
