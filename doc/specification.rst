@@ -690,8 +690,8 @@ The project's own checks cover what the command does not measure.
 Measured results
 ----------------
 
-This table is filled from the run records in ``runs/`` as runs complete. A
-figure that no run has produced is not entered.
+The figures below come from the whole sign-off run r04 on the routed layout
+of commit 053c743 (run records in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -700,20 +700,20 @@ figure that no run has produced is not entered.
    * - Figure
      - Measured
    * - cells after synthesis
-     - not yet run
-   * - cell area
-     - not yet run
-   * - core outline and utilization
-     - not yet run
+     - 89,271
+   * - cell area after routing
+     - 15,840 um2
+   * - die and core
+     - 270.918 x 137.700 um, core 266.60 x 133.38 um
    * - setup WNS at SS, ``func`` and ``shift``
-     - not yet run
+     - +79.4 ps, +960.2 ps
    * - hold WNS at FF, ``func`` and ``shift``
-     - not yet run
+     - +6.7 ps, +6.7 ps
    * - SLVT share
-     - not yet run
+     - 2.6%
    * - static IR drop, worst rail
-     - not yet run
+     - 1.52%
    * - cycles per descriptor
-     - not yet run
+     - 4.00
    * - event to eligible, worst run
-     - not yet run
+     - 6 cycles

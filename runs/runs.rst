@@ -44,3 +44,12 @@ otherwise. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 15,840 um2
+   * - r04
+     - 053c743
+     - whole sign-off
+     - +79.4 ps
+     - 0
+     - +6.7 ps at FF
+     - 0
+     - 0
+     - 15,840 um2
