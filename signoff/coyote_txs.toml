@@ -103,9 +103,3 @@ sources.VSS = [
     ["M9", 207.36, 130.05], ["M9", 250.56, 115.65], ["M9", 250.56, 122.85], ["M9", 250.56, 130.05],
     ["M9", 261.36, 115.65], ["M9", 261.36, 122.85], ["M9", 261.36, 130.05]
 ]
-
-# The interface adds evt_credit beside the core outputs that the limits list, with their budget.
-[[timing.port]]
-name = ["evt_credit"]
-modes = ["func"]
-output_ns = [0.0, 0.625]
