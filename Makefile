@@ -65,7 +65,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture ir-map equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -192,6 +192,18 @@ picture: $(BUILD_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(BUILD_DIR)/layout_full.png \
 		openroad -no_init -exit flow/picture.tcl
 	convert $(BUILD_DIR)/layout_full.png -resize 800x -colors 64 doc/images/layout.png
+
+# Draw each rail's static drop from the sign-off run's analysis, at the typical corner's supply
+IR_DIR ?= build/signoff/$(DESIGN_TOP)/ir
+IR_SUPPLY := 0.7
+config_value = $(shell sed -n 's/^set $(1) //p' flow/$(DESIGN_TOP)/config.tcl)
+ir-map:
+	@for net in VDD VSS; do \
+		level=$$( [ $$net = VDD ] && echo $(IR_SUPPLY) || echo 0 ); \
+		$(PYTHON_EXE) flow/ir_map.py --voltages $(IR_DIR)/$$net.voltage.csv --supply $$level --reference $(IR_SUPPLY) \
+			--width $(call config_value,die_width) --height $(call config_value,die_height) --title $$net \
+			--out doc/images/ir_drop_$$(echo $$net | tr A-Z a-z).png || exit 1; \
+	done
 
 # Prove the placed netlist, scan held off, equal to the RTL
 EQUIV_DIR = $(realpath build)/$(DESIGN_TOP)/equiv

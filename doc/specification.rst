@@ -435,6 +435,15 @@ outline rather than deriving it.
    * - Macro channels
      - four of about 33 um, with the 0.16 um left at the east end blocked
 
+The 53% counts the synthesized netlist before scan: 13,252 um2 of cells and
+5,618 um2 of macros over the core of 35,559 um2. The floorplan stage then swaps
+every flop for its scan twin and inserts taps and end caps, which brings the
+cells to 14,698 um2 and the start of placement to 57.5% (floorplan stage of
+run r03, commit 053c743). Placement with its repair buffers and clock gates
+reports 59% (run r02), and the routed layout 60.7% (run r04). The outline is
+kept, since the layout routes at that density with no overflow and no router
+violation (run r04).
+
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, recorded with the change in its run record.
 
@@ -523,8 +532,46 @@ width, and the M5 straps over the row connect to them.
 
 The static IR drop must stay within 3% of the supply on each rail, with
 3 mW for each SRAM (24 mW for eight) and the logic's power from the workload
-run's activity. The drop is measured from the block's M9 pins, and the chip's
-own drop adds to it (Coyote-TXS integration notes, section Power).
+run's activity.
+
+Supply feed
+~~~~~~~~~~~
+
+The block is not fed by bumps of its own. A flip-chip's bumps stand about
+150 um apart, and with VDD and VSS alternating each rail would get one bump
+or none over a block of 271 x 138 um, so the drop would depend on where the
+chip happens to place the block. The chip's grid therefore joins the block's
+M9 straps from the Pad layer above them, and the block's drop is measured from
+those joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Block's M9 straps (supply pins)
+     - north to south over the whole height, 1.6 um wide, VDD at
+       x = 15.56 + 10.8k um and VSS at x = 12.96 + 10.8k um, k = 0 to 23
+   * - Chip's Pad-layer straps
+     - east to west, at least 12 um wide, VDD and VSS alternating 27 um apart,
+       so each rail has a strap every 54 um
+   * - Joins
+     - a V9 array at every crossing of a Pad strap over an M9 strap of its own
+       rail, over the whole 12 um
+   * - Alignment in the analysis
+     - VDD straps centred at y = 47.25 + 54k um, VSS at y = 20.25 + 54k um
+
+Each crossing is fed at five points 2.4 um apart along the M9 strap. The
+pitch of 54 um per rail was chosen from trial runs of the analysis on the
+routed layout of run r04: with one strap of each rail every 108 um the drop
+reached 3.27%, and every 81 um 2.58%, both at a single alignment. At 54 um,
+eight alignments 6.75 um apart, which cover the whole pitch, gave at most
+1.45% on either rail, so the block meets its limit wherever the chip's straps
+fall, and about half of the 3% is left for the chip's own grid and bumps. The
+sign-off analysis takes the alignment that gave the largest drop. The chip's
+drop from its bumps to the joins adds to the block's (Coyote-TXS integration
+notes, section Power).
 
 Timing budgets
 --------------

@@ -60,46 +60,162 @@ reason = "The core reads a FIFO word only once the synchronized write pointer sh
 [power]
 workload = "test=workload"
 
-# Bump points of the chip
-# The bumps stand on a grid of 27 um, which is 2.5 pitches of the M8 and M9 straps (10.8 um),
-# centred on the die in three rows 54 um apart. VDD and VSS alternate along each row and from
-# row to row, so each rail has a bump every 54 um. A bump's 16 um pad is fed at three points
-# (its middle and 7.2 um above and below) on each M9 strap of its rail that lies wholly under it.
+# Feed points of the chip's Pad-layer grid
+# The chip joins the block's M9 straps from Pad-layer straps 12 um wide that cross them east to
+# west, VDD and VSS alternating 27 um apart. Each crossing with a strap of its own rail is fed at
+# five points 2.4 um apart. Of eight alignments 6.75 um apart, this one gave the largest drop.
+# Written by flow/write_feed.py
 sources.VDD = [
-    ["M9", 15.56, 7.65], ["M9", 15.56, 14.85], ["M9", 15.56, 22.05], ["M9", 69.56, 7.65],
-    ["M9", 69.56, 14.85], ["M9", 69.56, 22.05], ["M9", 123.56, 7.65], ["M9", 123.56, 14.85],
-    ["M9", 123.56, 22.05], ["M9", 177.56, 7.65], ["M9", 177.56, 14.85], ["M9", 177.56, 22.05],
-    ["M9", 231.56, 7.65], ["M9", 231.56, 14.85], ["M9", 231.56, 22.05], ["M9", 37.16, 61.65],
-    ["M9", 37.16, 68.85], ["M9", 37.16, 76.05], ["M9", 47.96, 61.65], ["M9", 47.96, 68.85],
-    ["M9", 47.96, 76.05], ["M9", 91.16, 61.65], ["M9", 91.16, 68.85], ["M9", 91.16, 76.05],
-    ["M9", 101.96, 61.65], ["M9", 101.96, 68.85], ["M9", 101.96, 76.05], ["M9", 145.16, 61.65],
-    ["M9", 145.16, 68.85], ["M9", 145.16, 76.05], ["M9", 155.96, 61.65], ["M9", 155.96, 68.85],
-    ["M9", 155.96, 76.05], ["M9", 199.16, 61.65], ["M9", 199.16, 68.85], ["M9", 199.16, 76.05],
-    ["M9", 209.96, 61.65], ["M9", 209.96, 68.85], ["M9", 209.96, 76.05], ["M9", 253.16, 61.65],
-    ["M9", 253.16, 68.85], ["M9", 253.16, 76.05], ["M9", 263.96, 61.65], ["M9", 263.96, 68.85],
-    ["M9", 263.96, 76.05], ["M9", 15.56, 115.65], ["M9", 15.56, 122.85], ["M9", 15.56, 130.05],
-    ["M9", 69.56, 115.65], ["M9", 69.56, 122.85], ["M9", 69.56, 130.05], ["M9", 123.56, 115.65],
-    ["M9", 123.56, 122.85], ["M9", 123.56, 130.05], ["M9", 177.56, 115.65], ["M9", 177.56, 122.85],
-    ["M9", 177.56, 130.05], ["M9", 231.56, 115.65], ["M9", 231.56, 122.85], ["M9", 231.56, 130.05]
+    ["M9", 15.56, 42.45], ["M9", 15.56, 44.85], ["M9", 15.56, 47.25], ["M9", 15.56, 49.65],
+    ["M9", 15.56, 52.05], ["M9", 26.36, 42.45], ["M9", 26.36, 44.85], ["M9", 26.36, 47.25],
+    ["M9", 26.36, 49.65], ["M9", 26.36, 52.05], ["M9", 37.16, 42.45], ["M9", 37.16, 44.85],
+    ["M9", 37.16, 47.25], ["M9", 37.16, 49.65], ["M9", 37.16, 52.05], ["M9", 47.96, 42.45],
+    ["M9", 47.96, 44.85], ["M9", 47.96, 47.25], ["M9", 47.96, 49.65], ["M9", 47.96, 52.05],
+    ["M9", 58.76, 42.45], ["M9", 58.76, 44.85], ["M9", 58.76, 47.25], ["M9", 58.76, 49.65],
+    ["M9", 58.76, 52.05], ["M9", 69.56, 42.45], ["M9", 69.56, 44.85], ["M9", 69.56, 47.25],
+    ["M9", 69.56, 49.65], ["M9", 69.56, 52.05], ["M9", 80.36, 42.45], ["M9", 80.36, 44.85],
+    ["M9", 80.36, 47.25], ["M9", 80.36, 49.65], ["M9", 80.36, 52.05], ["M9", 91.16, 42.45],
+    ["M9", 91.16, 44.85], ["M9", 91.16, 47.25], ["M9", 91.16, 49.65], ["M9", 91.16, 52.05],
+    ["M9", 101.96, 42.45], ["M9", 101.96, 44.85], ["M9", 101.96, 47.25], ["M9", 101.96, 49.65],
+    ["M9", 101.96, 52.05], ["M9", 112.76, 42.45], ["M9", 112.76, 44.85], ["M9", 112.76, 47.25],
+    ["M9", 112.76, 49.65], ["M9", 112.76, 52.05], ["M9", 123.56, 42.45], ["M9", 123.56, 44.85],
+    ["M9", 123.56, 47.25], ["M9", 123.56, 49.65], ["M9", 123.56, 52.05], ["M9", 134.36, 42.45],
+    ["M9", 134.36, 44.85], ["M9", 134.36, 47.25], ["M9", 134.36, 49.65], ["M9", 134.36, 52.05],
+    ["M9", 145.16, 42.45], ["M9", 145.16, 44.85], ["M9", 145.16, 47.25], ["M9", 145.16, 49.65],
+    ["M9", 145.16, 52.05], ["M9", 155.96, 42.45], ["M9", 155.96, 44.85], ["M9", 155.96, 47.25],
+    ["M9", 155.96, 49.65], ["M9", 155.96, 52.05], ["M9", 166.76, 42.45], ["M9", 166.76, 44.85],
+    ["M9", 166.76, 47.25], ["M9", 166.76, 49.65], ["M9", 166.76, 52.05], ["M9", 177.56, 42.45],
+    ["M9", 177.56, 44.85], ["M9", 177.56, 47.25], ["M9", 177.56, 49.65], ["M9", 177.56, 52.05],
+    ["M9", 188.36, 42.45], ["M9", 188.36, 44.85], ["M9", 188.36, 47.25], ["M9", 188.36, 49.65],
+    ["M9", 188.36, 52.05], ["M9", 199.16, 42.45], ["M9", 199.16, 44.85], ["M9", 199.16, 47.25],
+    ["M9", 199.16, 49.65], ["M9", 199.16, 52.05], ["M9", 209.96, 42.45], ["M9", 209.96, 44.85],
+    ["M9", 209.96, 47.25], ["M9", 209.96, 49.65], ["M9", 209.96, 52.05], ["M9", 220.76, 42.45],
+    ["M9", 220.76, 44.85], ["M9", 220.76, 47.25], ["M9", 220.76, 49.65], ["M9", 220.76, 52.05],
+    ["M9", 231.56, 42.45], ["M9", 231.56, 44.85], ["M9", 231.56, 47.25], ["M9", 231.56, 49.65],
+    ["M9", 231.56, 52.05], ["M9", 242.36, 42.45], ["M9", 242.36, 44.85], ["M9", 242.36, 47.25],
+    ["M9", 242.36, 49.65], ["M9", 242.36, 52.05], ["M9", 253.16, 42.45], ["M9", 253.16, 44.85],
+    ["M9", 253.16, 47.25], ["M9", 253.16, 49.65], ["M9", 253.16, 52.05], ["M9", 263.96, 42.45],
+    ["M9", 263.96, 44.85], ["M9", 263.96, 47.25], ["M9", 263.96, 49.65], ["M9", 263.96, 52.05],
+    ["M9", 15.56, 96.45], ["M9", 15.56, 98.85], ["M9", 15.56, 101.25], ["M9", 15.56, 103.65],
+    ["M9", 15.56, 106.05], ["M9", 26.36, 96.45], ["M9", 26.36, 98.85], ["M9", 26.36, 101.25],
+    ["M9", 26.36, 103.65], ["M9", 26.36, 106.05], ["M9", 37.16, 96.45], ["M9", 37.16, 98.85],
+    ["M9", 37.16, 101.25], ["M9", 37.16, 103.65], ["M9", 37.16, 106.05], ["M9", 47.96, 96.45],
+    ["M9", 47.96, 98.85], ["M9", 47.96, 101.25], ["M9", 47.96, 103.65], ["M9", 47.96, 106.05],
+    ["M9", 58.76, 96.45], ["M9", 58.76, 98.85], ["M9", 58.76, 101.25], ["M9", 58.76, 103.65],
+    ["M9", 58.76, 106.05], ["M9", 69.56, 96.45], ["M9", 69.56, 98.85], ["M9", 69.56, 101.25],
+    ["M9", 69.56, 103.65], ["M9", 69.56, 106.05], ["M9", 80.36, 96.45], ["M9", 80.36, 98.85],
+    ["M9", 80.36, 101.25], ["M9", 80.36, 103.65], ["M9", 80.36, 106.05], ["M9", 91.16, 96.45],
+    ["M9", 91.16, 98.85], ["M9", 91.16, 101.25], ["M9", 91.16, 103.65], ["M9", 91.16, 106.05],
+    ["M9", 101.96, 96.45], ["M9", 101.96, 98.85], ["M9", 101.96, 101.25], ["M9", 101.96, 103.65],
+    ["M9", 101.96, 106.05], ["M9", 112.76, 96.45], ["M9", 112.76, 98.85], ["M9", 112.76, 101.25],
+    ["M9", 112.76, 103.65], ["M9", 112.76, 106.05], ["M9", 123.56, 96.45], ["M9", 123.56, 98.85],
+    ["M9", 123.56, 101.25], ["M9", 123.56, 103.65], ["M9", 123.56, 106.05], ["M9", 134.36, 96.45],
+    ["M9", 134.36, 98.85], ["M9", 134.36, 101.25], ["M9", 134.36, 103.65], ["M9", 134.36, 106.05],
+    ["M9", 145.16, 96.45], ["M9", 145.16, 98.85], ["M9", 145.16, 101.25], ["M9", 145.16, 103.65],
+    ["M9", 145.16, 106.05], ["M9", 155.96, 96.45], ["M9", 155.96, 98.85], ["M9", 155.96, 101.25],
+    ["M9", 155.96, 103.65], ["M9", 155.96, 106.05], ["M9", 166.76, 96.45], ["M9", 166.76, 98.85],
+    ["M9", 166.76, 101.25], ["M9", 166.76, 103.65], ["M9", 166.76, 106.05], ["M9", 177.56, 96.45],
+    ["M9", 177.56, 98.85], ["M9", 177.56, 101.25], ["M9", 177.56, 103.65], ["M9", 177.56, 106.05],
+    ["M9", 188.36, 96.45], ["M9", 188.36, 98.85], ["M9", 188.36, 101.25], ["M9", 188.36, 103.65],
+    ["M9", 188.36, 106.05], ["M9", 199.16, 96.45], ["M9", 199.16, 98.85], ["M9", 199.16, 101.25],
+    ["M9", 199.16, 103.65], ["M9", 199.16, 106.05], ["M9", 209.96, 96.45], ["M9", 209.96, 98.85],
+    ["M9", 209.96, 101.25], ["M9", 209.96, 103.65], ["M9", 209.96, 106.05], ["M9", 220.76, 96.45],
+    ["M9", 220.76, 98.85], ["M9", 220.76, 101.25], ["M9", 220.76, 103.65], ["M9", 220.76, 106.05],
+    ["M9", 231.56, 96.45], ["M9", 231.56, 98.85], ["M9", 231.56, 101.25], ["M9", 231.56, 103.65],
+    ["M9", 231.56, 106.05], ["M9", 242.36, 96.45], ["M9", 242.36, 98.85], ["M9", 242.36, 101.25],
+    ["M9", 242.36, 103.65], ["M9", 242.36, 106.05], ["M9", 253.16, 96.45], ["M9", 253.16, 98.85],
+    ["M9", 253.16, 101.25], ["M9", 253.16, 103.65], ["M9", 253.16, 106.05], ["M9", 263.96, 96.45],
+    ["M9", 263.96, 98.85], ["M9", 263.96, 101.25], ["M9", 263.96, 103.65], ["M9", 263.96, 106.05]
 ]
 sources.VSS = [
-    ["M9", 34.56, 7.65], ["M9", 34.56, 14.85], ["M9", 34.56, 22.05], ["M9", 45.36, 7.65],
-    ["M9", 45.36, 14.85], ["M9", 45.36, 22.05], ["M9", 88.56, 7.65], ["M9", 88.56, 14.85],
-    ["M9", 88.56, 22.05], ["M9", 99.36, 7.65], ["M9", 99.36, 14.85], ["M9", 99.36, 22.05],
-    ["M9", 142.56, 7.65], ["M9", 142.56, 14.85], ["M9", 142.56, 22.05], ["M9", 153.36, 7.65],
-    ["M9", 153.36, 14.85], ["M9", 153.36, 22.05], ["M9", 196.56, 7.65], ["M9", 196.56, 14.85],
-    ["M9", 196.56, 22.05], ["M9", 207.36, 7.65], ["M9", 207.36, 14.85], ["M9", 207.36, 22.05],
-    ["M9", 250.56, 7.65], ["M9", 250.56, 14.85], ["M9", 250.56, 22.05], ["M9", 261.36, 7.65],
-    ["M9", 261.36, 14.85], ["M9", 261.36, 22.05], ["M9", 12.96, 61.65], ["M9", 12.96, 68.85],
-    ["M9", 12.96, 76.05], ["M9", 66.96, 61.65], ["M9", 66.96, 68.85], ["M9", 66.96, 76.05],
-    ["M9", 120.96, 61.65], ["M9", 120.96, 68.85], ["M9", 120.96, 76.05], ["M9", 174.96, 61.65],
-    ["M9", 174.96, 68.85], ["M9", 174.96, 76.05], ["M9", 228.96, 61.65], ["M9", 228.96, 68.85],
-    ["M9", 228.96, 76.05], ["M9", 34.56, 115.65], ["M9", 34.56, 122.85], ["M9", 34.56, 130.05],
-    ["M9", 45.36, 115.65], ["M9", 45.36, 122.85], ["M9", 45.36, 130.05], ["M9", 88.56, 115.65],
-    ["M9", 88.56, 122.85], ["M9", 88.56, 130.05], ["M9", 99.36, 115.65], ["M9", 99.36, 122.85],
-    ["M9", 99.36, 130.05], ["M9", 142.56, 115.65], ["M9", 142.56, 122.85], ["M9", 142.56, 130.05],
-    ["M9", 153.36, 115.65], ["M9", 153.36, 122.85], ["M9", 153.36, 130.05], ["M9", 196.56, 115.65],
-    ["M9", 196.56, 122.85], ["M9", 196.56, 130.05], ["M9", 207.36, 115.65], ["M9", 207.36, 122.85],
-    ["M9", 207.36, 130.05], ["M9", 250.56, 115.65], ["M9", 250.56, 122.85], ["M9", 250.56, 130.05],
-    ["M9", 261.36, 115.65], ["M9", 261.36, 122.85], ["M9", 261.36, 130.05]
+    ["M9", 12.96, 15.45], ["M9", 12.96, 17.85], ["M9", 12.96, 20.25], ["M9", 12.96, 22.65],
+    ["M9", 12.96, 25.05], ["M9", 23.76, 15.45], ["M9", 23.76, 17.85], ["M9", 23.76, 20.25],
+    ["M9", 23.76, 22.65], ["M9", 23.76, 25.05], ["M9", 34.56, 15.45], ["M9", 34.56, 17.85],
+    ["M9", 34.56, 20.25], ["M9", 34.56, 22.65], ["M9", 34.56, 25.05], ["M9", 45.36, 15.45],
+    ["M9", 45.36, 17.85], ["M9", 45.36, 20.25], ["M9", 45.36, 22.65], ["M9", 45.36, 25.05],
+    ["M9", 56.16, 15.45], ["M9", 56.16, 17.85], ["M9", 56.16, 20.25], ["M9", 56.16, 22.65],
+    ["M9", 56.16, 25.05], ["M9", 66.96, 15.45], ["M9", 66.96, 17.85], ["M9", 66.96, 20.25],
+    ["M9", 66.96, 22.65], ["M9", 66.96, 25.05], ["M9", 77.76, 15.45], ["M9", 77.76, 17.85],
+    ["M9", 77.76, 20.25], ["M9", 77.76, 22.65], ["M9", 77.76, 25.05], ["M9", 88.56, 15.45],
+    ["M9", 88.56, 17.85], ["M9", 88.56, 20.25], ["M9", 88.56, 22.65], ["M9", 88.56, 25.05],
+    ["M9", 99.36, 15.45], ["M9", 99.36, 17.85], ["M9", 99.36, 20.25], ["M9", 99.36, 22.65],
+    ["M9", 99.36, 25.05], ["M9", 110.16, 15.45], ["M9", 110.16, 17.85], ["M9", 110.16, 20.25],
+    ["M9", 110.16, 22.65], ["M9", 110.16, 25.05], ["M9", 120.96, 15.45], ["M9", 120.96, 17.85],
+    ["M9", 120.96, 20.25], ["M9", 120.96, 22.65], ["M9", 120.96, 25.05], ["M9", 131.76, 15.45],
+    ["M9", 131.76, 17.85], ["M9", 131.76, 20.25], ["M9", 131.76, 22.65], ["M9", 131.76, 25.05],
+    ["M9", 142.56, 15.45], ["M9", 142.56, 17.85], ["M9", 142.56, 20.25], ["M9", 142.56, 22.65],
+    ["M9", 142.56, 25.05], ["M9", 153.36, 15.45], ["M9", 153.36, 17.85], ["M9", 153.36, 20.25],
+    ["M9", 153.36, 22.65], ["M9", 153.36, 25.05], ["M9", 164.16, 15.45], ["M9", 164.16, 17.85],
+    ["M9", 164.16, 20.25], ["M9", 164.16, 22.65], ["M9", 164.16, 25.05], ["M9", 174.96, 15.45],
+    ["M9", 174.96, 17.85], ["M9", 174.96, 20.25], ["M9", 174.96, 22.65], ["M9", 174.96, 25.05],
+    ["M9", 185.76, 15.45], ["M9", 185.76, 17.85], ["M9", 185.76, 20.25], ["M9", 185.76, 22.65],
+    ["M9", 185.76, 25.05], ["M9", 196.56, 15.45], ["M9", 196.56, 17.85], ["M9", 196.56, 20.25],
+    ["M9", 196.56, 22.65], ["M9", 196.56, 25.05], ["M9", 207.36, 15.45], ["M9", 207.36, 17.85],
+    ["M9", 207.36, 20.25], ["M9", 207.36, 22.65], ["M9", 207.36, 25.05], ["M9", 218.16, 15.45],
+    ["M9", 218.16, 17.85], ["M9", 218.16, 20.25], ["M9", 218.16, 22.65], ["M9", 218.16, 25.05],
+    ["M9", 228.96, 15.45], ["M9", 228.96, 17.85], ["M9", 228.96, 20.25], ["M9", 228.96, 22.65],
+    ["M9", 228.96, 25.05], ["M9", 239.76, 15.45], ["M9", 239.76, 17.85], ["M9", 239.76, 20.25],
+    ["M9", 239.76, 22.65], ["M9", 239.76, 25.05], ["M9", 250.56, 15.45], ["M9", 250.56, 17.85],
+    ["M9", 250.56, 20.25], ["M9", 250.56, 22.65], ["M9", 250.56, 25.05], ["M9", 261.36, 15.45],
+    ["M9", 261.36, 17.85], ["M9", 261.36, 20.25], ["M9", 261.36, 22.65], ["M9", 261.36, 25.05],
+    ["M9", 12.96, 69.45], ["M9", 12.96, 71.85], ["M9", 12.96, 74.25], ["M9", 12.96, 76.65],
+    ["M9", 12.96, 79.05], ["M9", 23.76, 69.45], ["M9", 23.76, 71.85], ["M9", 23.76, 74.25],
+    ["M9", 23.76, 76.65], ["M9", 23.76, 79.05], ["M9", 34.56, 69.45], ["M9", 34.56, 71.85],
+    ["M9", 34.56, 74.25], ["M9", 34.56, 76.65], ["M9", 34.56, 79.05], ["M9", 45.36, 69.45],
+    ["M9", 45.36, 71.85], ["M9", 45.36, 74.25], ["M9", 45.36, 76.65], ["M9", 45.36, 79.05],
+    ["M9", 56.16, 69.45], ["M9", 56.16, 71.85], ["M9", 56.16, 74.25], ["M9", 56.16, 76.65],
+    ["M9", 56.16, 79.05], ["M9", 66.96, 69.45], ["M9", 66.96, 71.85], ["M9", 66.96, 74.25],
+    ["M9", 66.96, 76.65], ["M9", 66.96, 79.05], ["M9", 77.76, 69.45], ["M9", 77.76, 71.85],
+    ["M9", 77.76, 74.25], ["M9", 77.76, 76.65], ["M9", 77.76, 79.05], ["M9", 88.56, 69.45],
+    ["M9", 88.56, 71.85], ["M9", 88.56, 74.25], ["M9", 88.56, 76.65], ["M9", 88.56, 79.05],
+    ["M9", 99.36, 69.45], ["M9", 99.36, 71.85], ["M9", 99.36, 74.25], ["M9", 99.36, 76.65],
+    ["M9", 99.36, 79.05], ["M9", 110.16, 69.45], ["M9", 110.16, 71.85], ["M9", 110.16, 74.25],
+    ["M9", 110.16, 76.65], ["M9", 110.16, 79.05], ["M9", 120.96, 69.45], ["M9", 120.96, 71.85],
+    ["M9", 120.96, 74.25], ["M9", 120.96, 76.65], ["M9", 120.96, 79.05], ["M9", 131.76, 69.45],
+    ["M9", 131.76, 71.85], ["M9", 131.76, 74.25], ["M9", 131.76, 76.65], ["M9", 131.76, 79.05],
+    ["M9", 142.56, 69.45], ["M9", 142.56, 71.85], ["M9", 142.56, 74.25], ["M9", 142.56, 76.65],
+    ["M9", 142.56, 79.05], ["M9", 153.36, 69.45], ["M9", 153.36, 71.85], ["M9", 153.36, 74.25],
+    ["M9", 153.36, 76.65], ["M9", 153.36, 79.05], ["M9", 164.16, 69.45], ["M9", 164.16, 71.85],
+    ["M9", 164.16, 74.25], ["M9", 164.16, 76.65], ["M9", 164.16, 79.05], ["M9", 174.96, 69.45],
+    ["M9", 174.96, 71.85], ["M9", 174.96, 74.25], ["M9", 174.96, 76.65], ["M9", 174.96, 79.05],
+    ["M9", 185.76, 69.45], ["M9", 185.76, 71.85], ["M9", 185.76, 74.25], ["M9", 185.76, 76.65],
+    ["M9", 185.76, 79.05], ["M9", 196.56, 69.45], ["M9", 196.56, 71.85], ["M9", 196.56, 74.25],
+    ["M9", 196.56, 76.65], ["M9", 196.56, 79.05], ["M9", 207.36, 69.45], ["M9", 207.36, 71.85],
+    ["M9", 207.36, 74.25], ["M9", 207.36, 76.65], ["M9", 207.36, 79.05], ["M9", 218.16, 69.45],
+    ["M9", 218.16, 71.85], ["M9", 218.16, 74.25], ["M9", 218.16, 76.65], ["M9", 218.16, 79.05],
+    ["M9", 228.96, 69.45], ["M9", 228.96, 71.85], ["M9", 228.96, 74.25], ["M9", 228.96, 76.65],
+    ["M9", 228.96, 79.05], ["M9", 239.76, 69.45], ["M9", 239.76, 71.85], ["M9", 239.76, 74.25],
+    ["M9", 239.76, 76.65], ["M9", 239.76, 79.05], ["M9", 250.56, 69.45], ["M9", 250.56, 71.85],
+    ["M9", 250.56, 74.25], ["M9", 250.56, 76.65], ["M9", 250.56, 79.05], ["M9", 261.36, 69.45],
+    ["M9", 261.36, 71.85], ["M9", 261.36, 74.25], ["M9", 261.36, 76.65], ["M9", 261.36, 79.05],
+    ["M9", 12.96, 123.45], ["M9", 12.96, 125.85], ["M9", 12.96, 128.25], ["M9", 12.96, 130.65],
+    ["M9", 12.96, 133.05], ["M9", 23.76, 123.45], ["M9", 23.76, 125.85], ["M9", 23.76, 128.25],
+    ["M9", 23.76, 130.65], ["M9", 23.76, 133.05], ["M9", 34.56, 123.45], ["M9", 34.56, 125.85],
+    ["M9", 34.56, 128.25], ["M9", 34.56, 130.65], ["M9", 34.56, 133.05], ["M9", 45.36, 123.45],
+    ["M9", 45.36, 125.85], ["M9", 45.36, 128.25], ["M9", 45.36, 130.65], ["M9", 45.36, 133.05],
+    ["M9", 56.16, 123.45], ["M9", 56.16, 125.85], ["M9", 56.16, 128.25], ["M9", 56.16, 130.65],
+    ["M9", 56.16, 133.05], ["M9", 66.96, 123.45], ["M9", 66.96, 125.85], ["M9", 66.96, 128.25],
+    ["M9", 66.96, 130.65], ["M9", 66.96, 133.05], ["M9", 77.76, 123.45], ["M9", 77.76, 125.85],
+    ["M9", 77.76, 128.25], ["M9", 77.76, 130.65], ["M9", 77.76, 133.05], ["M9", 88.56, 123.45],
+    ["M9", 88.56, 125.85], ["M9", 88.56, 128.25], ["M9", 88.56, 130.65], ["M9", 88.56, 133.05],
+    ["M9", 99.36, 123.45], ["M9", 99.36, 125.85], ["M9", 99.36, 128.25], ["M9", 99.36, 130.65],
+    ["M9", 99.36, 133.05], ["M9", 110.16, 123.45], ["M9", 110.16, 125.85], ["M9", 110.16, 128.25],
+    ["M9", 110.16, 130.65], ["M9", 110.16, 133.05], ["M9", 120.96, 123.45], ["M9", 120.96, 125.85],
+    ["M9", 120.96, 128.25], ["M9", 120.96, 130.65], ["M9", 120.96, 133.05], ["M9", 131.76, 123.45],
+    ["M9", 131.76, 125.85], ["M9", 131.76, 128.25], ["M9", 131.76, 130.65], ["M9", 131.76, 133.05],
+    ["M9", 142.56, 123.45], ["M9", 142.56, 125.85], ["M9", 142.56, 128.25], ["M9", 142.56, 130.65],
+    ["M9", 142.56, 133.05], ["M9", 153.36, 123.45], ["M9", 153.36, 125.85], ["M9", 153.36, 128.25],
+    ["M9", 153.36, 130.65], ["M9", 153.36, 133.05], ["M9", 164.16, 123.45], ["M9", 164.16, 125.85],
+    ["M9", 164.16, 128.25], ["M9", 164.16, 130.65], ["M9", 164.16, 133.05], ["M9", 174.96, 123.45],
+    ["M9", 174.96, 125.85], ["M9", 174.96, 128.25], ["M9", 174.96, 130.65], ["M9", 174.96, 133.05],
+    ["M9", 185.76, 123.45], ["M9", 185.76, 125.85], ["M9", 185.76, 128.25], ["M9", 185.76, 130.65],
+    ["M9", 185.76, 133.05], ["M9", 196.56, 123.45], ["M9", 196.56, 125.85], ["M9", 196.56, 128.25],
+    ["M9", 196.56, 130.65], ["M9", 196.56, 133.05], ["M9", 207.36, 123.45], ["M9", 207.36, 125.85],
+    ["M9", 207.36, 128.25], ["M9", 207.36, 130.65], ["M9", 207.36, 133.05], ["M9", 218.16, 123.45],
+    ["M9", 218.16, 125.85], ["M9", 218.16, 128.25], ["M9", 218.16, 130.65], ["M9", 218.16, 133.05],
+    ["M9", 228.96, 123.45], ["M9", 228.96, 125.85], ["M9", 228.96, 128.25], ["M9", 228.96, 130.65],
+    ["M9", 228.96, 133.05], ["M9", 239.76, 123.45], ["M9", 239.76, 125.85], ["M9", 239.76, 128.25],
+    ["M9", 239.76, 130.65], ["M9", 239.76, 133.05], ["M9", 250.56, 123.45], ["M9", 250.56, 125.85],
+    ["M9", 250.56, 128.25], ["M9", 250.56, 130.65], ["M9", 250.56, 133.05], ["M9", 261.36, 123.45],
+    ["M9", 261.36, 125.85], ["M9", 261.36, 128.25], ["M9", 261.36, 130.65], ["M9", 261.36, 133.05]
 ]
