@@ -146,29 +146,44 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sig
 		--allow-empty '$(subst $(eval) ,|,$(strip $(MACROS)))' --out $@ 2>&1 | tee $(BUILD_DIR)/gds.log
 
 # Hand-off views
-# Each corner's timing view is written in a session of its own, since with several corners
-# loaded a view takes clock-to-output times from the wrong one. The views are timed without the
-# SDC's input drivers, which the integrating level sets itself.
+# Each timing view is written in a session of its own with one corner loaded, since with several
+# corners loaded a view takes the slow corner's clock-to-output times. The views are written
+# without the SDC's input drivers, which would count into every arc; the integrating level sets
+# its own. The kit has one set of extraction rules, which the sign-off also uses at every corner,
+# so the maximum and minimum RC SPEF are both the final layout's one extraction, unscaled.
 VIEWS_DIR = $(BUILD_DIR)/views
-VIEW_CORNERS := slow typical fast
+VIEW_TIMING := func:slow func:typical func:fast shift:slow shift:fast
+VIEWS_CHECK = VIEWS_DIR=$(VIEWS_DIR) VIEW_TIMING='$(VIEW_TIMING)' tclsh flow/checks/check_views.tcl
+.PHONY: view-faults
 views: $(BUILD_DIR)/final.gds
-	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	@echo "make: abstract and netlist"
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_ABSTRACT=1 $(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
-	@for corner in $(VIEW_CORNERS); do \
-		echo "make: timing view at $$corner"; \
-		VIEWS_DIR=$(VIEWS_DIR) FLOW_CORNER=$$corner SDC_DRIVERS=0 $(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl \
-			> $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
-		tail -1 $(VIEWS_DIR)/$$corner.log; \
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
+	@echo "make: abstract, netlist and pins"
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_PART=layout $(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl > $(VIEWS_DIR)/logs/layout.log 2>&1 || \
+		{ tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/logs/layout.log
+	@for view in $(VIEW_TIMING); do \
+		echo "make: timing view, $${view%:*} mode at the $${view#*:} corner"; \
+		log=$(VIEWS_DIR)/logs/$${view/:/_}.log; \
+		VIEWS_DIR=$(VIEWS_DIR) VIEW_PART=timing VIEW_MODE=$${view%:*} FLOW_CORNER=$${view#*:} SDC_DRIVERS=0 \
+			$(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep '^views:' $$log; \
 	done
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
-	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP).spef
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmax.spef
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmin.spef
 	cp $(SDC_FILE) $(SDC_SHIFT) $(VIEWS_DIR)/
+	cp flow/$(DESIGN_TOP)/pin_order.txt $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
+	@echo "make: reading the views back"
+	$(VIEWS_CHECK)
 	@ls -l $(VIEWS_DIR)
+
+# Show that the read-back fails on a truncated, renamed, empty or missing view
+view-faults:
+	VIEW_TIMING='$(VIEW_TIMING)' flow/checks/run_view_faults.sh $(VIEWS_DIR)
 
 # Checks
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def -j $(THREADS) --out build/signoff/early
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 check-floorplan: place

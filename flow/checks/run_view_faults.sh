@@ -1,0 +1,80 @@
+#!/bin/bash
+# Fault demonstrations for the view read-back
+
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+design=${DESIGN_TOP:-coyote_txs}
+views=${1:-build/$design/views}
+work=${2:-build/checks/view_faults}
+export VIEW_TIMING=${VIEW_TIMING:-func:slow func:typical func:fast shift:slow}
+
+if [ ! -s "$views/$design.lef" ] || [ ! -s "$views/${design}_func_tt.lib" ]; then
+    echo "run_view_faults: FAIL, no views in $views; run make views first"
+    exit 1
+fi
+
+# Runs: name, file, change, sessions to read, text of the expected FAIL line
+runs="
+clean             | -                     | none     | lef ${design}_func_tt | -
+truncated_liberty | ${design}_func_tt.lib | truncate | ${design}_func_tt     | cannot be read
+renamed_pin       | ${design}_func_tt.lib | rename   | lef ${design}_func_tt | missing (signal evt_valid)
+empty_netlist     | $design.v             | empty    | netlist_slow          | empty
+missing_abstract  | $design.lef           | remove   | lef                   | missing
+"
+
+# Link every view into a folder of the run's own and change one file in a copy
+make_views() {
+    local dir=$1 file=$2 change=$3
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    for view in "$views"/*; do
+        [ -f "$view" ] && ln -s "$(realpath "$view")" "$dir/"
+    done
+    [ "$file" = - ] && return
+    rm "$dir/$file"
+    case $change in
+        truncate) head -c $(( $(stat -c %s "$views/$file") / 2 )) "$views/$file" > "$dir/$file" ;;
+        rename) sed 's/pin("evt_valid")/pin("evt_valid_renamed")/' "$views/$file" > "$dir/$file" ;;
+        empty) : > "$dir/$file" ;;
+        remove) ;;
+    esac
+}
+
+failures=0
+while IFS='|' read -r name file change sessions text; do
+    name=$(echo $name)
+    [ -n "$name" ] || continue
+    file=$(echo $file)
+    change=$(echo $change)
+    sessions=$(echo $sessions)
+    text=$(echo $text)
+    dir=$work/$name
+    make_views "$dir" "$file" "$change"
+    VIEWS_DIR=$dir CHECK_ONLY="$sessions" tclsh flow/checks/check_views.tcl > "$work/$name.log" 2>&1
+    status=$?
+    echo "run_view_faults: $name read, exit $status"
+    if [ "$name" = clean ]; then
+        if [ $status -eq 0 ]; then
+            echo "run_view_faults: PASS  clean: $(tail -1 "$work/$name.log")"
+        else
+            echo "run_view_faults: FAIL  clean: the unchanged views do not pass"
+            grep 'FAIL' "$work/$name.log" | sed 's/^/    /'
+            failures=$((failures + 1))
+        fi
+        continue
+    fi
+    line=$(grep -F 'check_views: FAIL  ' "$work/$name.log" | grep -F -- "$text" | head -1)
+    if [ $status -ne 0 ] && [ -n "$line" ]; then
+        echo "run_view_faults: PASS  $name: ${line#check_views: FAIL  }"
+    else
+        echo "run_view_faults: FAIL  $name: no FAIL line with '$text' (exit $status)"
+        grep 'check_views: FAIL' "$work/$name.log" | sed 's/^/    /'
+        failures=$((failures + 1))
+    fi
+done <<< "$runs"
+
+if [ $failures -gt 0 ]; then
+    echo "run_view_faults: FAIL, $failures failures"
+    exit 1
+fi
+echo "run_view_faults: PASS, every fault failed the read-back and the unchanged views passed"
