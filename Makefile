@@ -264,14 +264,16 @@ bench:
 
 # Function checks of the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Every check of the sign-off command, both modes and every corner
+# SIGNOFF_FLAGS takes --record, which rewrites runs/signoff.csv, or --release.
+SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
 
 # Rebuild the level to GDS and judge it, every step run even after a failure
-SIGNOFF_STEPS := gds signoff-run check-final check-netlists scan-shift reset-xcheck sim-faults
+SIGNOFF_STEPS := gds signoff-run views check-final check-netlists scan-shift reset-xcheck sim-faults
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -282,17 +284,39 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Continuous integration, every step run even after a failure
-CI_STEPS := function place check-floorplan check-netlists check-faults equiv early
+# Continuous integration
+# The function checks run beside the flow to placement, and the checks of the placed design then
+# run side by side in three chains. Each step writes its own log, and every step runs even after
+# another fails. A step whose placement failed is counted as failed, not run.
+CI_DIR = build/ci
+CI_CHAINS := "check-floorplan check-netlists check-faults" "equiv" "early"
+CI_STEP_COUNT := 7
+SIGNOFF_JOBS ?= 6
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@begin=$$(date +%s); \
+	run_step() { \
+		echo "ci: $$1 started"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$1 > $(CI_DIR)/$$1.log 2>&1; then \
+			echo "ci: $$1 passed in $$(( $$(date +%s) - start )) s"; touch $(CI_DIR)/$$1.passed; \
+		else \
+			tail -30 $(CI_DIR)/$$1.log | sed "s/^/ci: $$1: /"; \
+			echo "ci: $$1 failed in $$(( $$(date +%s) - start )) s"; touch $(CI_DIR)/$$1.failed; \
+		fi; \
+	}; \
+	run_step function & \
+	run_step place; \
+	for chain in $(CI_CHAINS); do \
+		( for step in $$chain; do \
+			if [ -e $(CI_DIR)/place.failed ]; then echo "ci: $$step not run, placement failed"; touch $(CI_DIR)/$$step.failed; \
+			else run_step $$step; fi; \
+		done ) & \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	wait; \
+	passed=$$(find $(CI_DIR) -name '*.passed' | wc -l); \
+	echo "ci: took $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$(( $(CI_STEP_COUNT) - passed )) failed"; \
+	test $$passed -eq $(CI_STEP_COUNT)
 
 clean:
 	rm -rf $(BUILD_DIR)
