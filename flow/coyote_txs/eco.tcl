@@ -43,7 +43,7 @@ proc eco_round {round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin $::hold_target
 
     # Lock every other cell around the legalization and set it free again after it
     set locked {}
@@ -134,15 +134,19 @@ foreach flavour {L SL} {
 # Time the routed design and repair it in rounds until nothing is left
 # Each round's repair works on estimates for its new nets, so a few ends can miss again once
 # they are extracted. Three rounds at most are made.
+# Hold is repaired to 12 ps, not to zero. The sign-off reads hold about 2.5 ps below this
+# session, and flat timing at the chip takes another 4 to 6 ps off a block on this kit, so the
+# block keeps about 10 ps at FF for it.
 set rounds 3
+set hold_target 12.0
 for {set round 0} {1} {incr round} {
     extract_for_timing eco_$round
     set slack [report_slack eco_$round]
     set limits [limit_violations]
     puts "eco: $limits pins over a slew, load or fanout limit"
     set clean [expr {$limits == 0}]
-    foreach check {setup hold shift_setup shift_hold} {
-        if {[lindex [dict get $slack $check] 0] < 0} {
+    foreach {check floor} [list setup 0 hold $hold_target shift_setup 0 shift_hold $hold_target] {
+        if {[lindex [dict get $slack $check] 0] < $floor} {
             set clean 0
         }
     }
