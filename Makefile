@@ -65,7 +65,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture ir-map equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture ir-map hold-classes equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -219,6 +219,10 @@ ir-map:
 			--width $(call config_value,die_width) --height $(call config_value,die_height) --title $$net \
 			--out doc/images/ir_drop_$$(echo $$net | tr A-Z a-z).png || exit 1; \
 	done
+
+# Sort the sign-off run's hold endpoints at FF into path classes
+hold-classes:
+	$(PYTHON_EXE) flow/hold_classes.py --timing build/signoff/$(DESIGN_TOP)/timing
 
 # Prove the placed netlist, scan held off, equal to the RTL
 EQUIV_DIR = $(realpath build)/$(DESIGN_TOP)/equiv
