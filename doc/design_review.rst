@@ -256,8 +256,8 @@ The last one asks for a constraint.
      - floorplan check
    * - Timing of ``evt_credit``.
      - It leaves a register with the 625 ps output budget of the other
-       core-clock outputs. The sign-off limits do not yet list it among those
-       outputs, so the functional constraints must give it that budget.
+       core-clock outputs. The sign-off limits list it among those outputs,
+       and the functional constraints give it that budget.
      - placed timing at the slow corner
 
 Review of the issue and pacing changes

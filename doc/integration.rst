@@ -1,100 +1,54 @@
 Coyote-TXS integration notes
 ============================
 
-Coyote-TXS is delivered as a hard block, ``coyote_txs``, flat with one level.
-The NIC carries two, one for each 200 Gb/s port. You place each instance with
-its south edge facing the north edge of its port's transmit engine and its
-west edge toward the host interface and the clock sources. Its ports, formats
-and registers are defined in Coyote-TXS interface.
+Coyote-TXS is delivered as a hard block, ``coyote_txs``, flat with one level
+and 270.918 x 137.700 um. The NIC carries two, one for each 200 Gb/s port. You
+place each instance with its south edge facing the north edge of its port's
+transmit engine and its west edge toward the host interface and the clock
+sources. Its ports, formats and registers are defined in Coyote-TXS interface.
 
-Views
------
-
-All views are built by the project's Makefile from the routed database, and
-come with the pin-order file and the run records.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 60 25
-
-   * - View
-     - Content
-     - Versions
-   * - GDS
-     - routed layout with the standard cells merged
-     - one
-   * - LEF
-     - outline, pins, obstructions, ``VDD`` and ``VSS`` on M9
-     - one
-   * - Liberty
-     - timing and power of the routed block at its pins
-     - SS, TT and FF, mode ``func``
-   * - netlist
-     - final Verilog netlist with scan chains and clock tree
-     - one
-   * - SPEF
-     - parasitics extracted from the routed layout
-     - maximum and minimum RC
-   * - SDC
-     - clocks, port budgets, case analysis on ``scan_en``
-     - modes ``func`` and ``shift``
-
-The kit has no layout for ``fakeram_256x64``, so the GDS holds each of the
-eight macros as an empty cell of that name, and your merge must supply it. The
-macro's timing view is typical-only, so figures on paths through it are
-estimates. The Liberty arcs are not affected, because each port goes straight
-to or from a register.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 20 45
-
-   * - Port
-     - Mode ``func``
-     - Mode ``shift``
-     - Notes
-   * - ``clk``
-     - 800 MHz
-     - 100 MHz
-     - core clock
-   * - ``db_clk``
-     - 500 MHz
-     - 100 MHz
-     - asynchronous to ``clk``
-   * - ``rst_n``
-     -
-     -
-     - synchronous to ``clk``, active low
-   * - ``db_rst_n``
-     -
-     -
-     - synchronous to ``db_clk``, active low
-
-Treat the two clocks as asynchronous. The block synchronizes its one crossing
-itself. It has no reset synchronizer, so each reset must reach its pin
-synchronous to its own clock. The clocks must run during reset, and one cycle
-of reset is enough. Each domain may be reset alone. The edge at which each
-ready rises afterwards is given in Coyote-TXS interface, section Resets.
-
-The port budgets of Coyote-TXS interface, section Ports, count from the mean
-clock arrival at the block's port registers. When you balance the clock to
-this block, include its insertion delay, which the Liberty gives.
-
-In functional operation ``scan_en`` is held at 0. In ``shift`` both clocks
-run at 100 MHz and the eight chains run from ``scan_in`` to ``scan_out``.
-Chains 0 to 6 are on ``clk`` and chain 7 is on ``db_clk``. The chain lengths
-are given in the run records once the chains are stitched.
+The figures below come from run r04, the whole sign-off of the routed layout
+of commit 053c743. Each table names the run that made its figures, and is
+updated when a later run replaces them.
 
 Pins
 ----
 
-The clocks, resets and doorbell port are on the west edge, on M4 and M6. The
-trace and scan ports are on the north edge, and the event and descriptor buses
-on the south edge, both on M5 and M7. The east edge has no pins. The positions
-are in the LEF.
+Signals use M1 to M7 inside the block, and M8 and M9 carry its power alone.
+Each edge's pins alternate between the edge's two layers in the order of the
+pin-order file, west to east on the south and north edges and south to north
+on the west edge. The LEF abstract gives every pin's shape and position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 43 35
+
+   * - Edge
+     - Layers
+     - Pins, in order
+     - Span from the die origin (r04 final DEF)
+   * - west
+     - M4, M6
+     - ``clk``, ``rst_n``, ``db_clk``, ``db_rst_n``, ``db_valid``,
+       ``db_ready``, ``db_data[0]`` to ``db_data[63]``
+     - y = 45.8 to 134.9 um, about 1.3 um apart, above the SRAM row
+   * - south
+     - M5, M7
+     - event bus, then descriptor bus (next section)
+     - x = 2.5 to 268.4 um, about 0.69 um apart
+   * - north
+     - M5, M7
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
+       ``scan_out[7]``, ``elig_valid``, ``elig_class``, ``elig_qp``
+     - x = 108.4 to 162.4 um, about 2 um apart
+   * - east
+     -
+     - none
+     -
+
+The abstract obstructs M1 to M9 over the whole outline, so your signal
+routes go around the block. Over it the Pad layer carries your power straps
+(section Power).
 
 South-edge pin order
 ~~~~~~~~~~~~~~~~~~~~
@@ -102,8 +56,9 @@ South-edge pin order
 The south edge follows the transmit engine's own port list. The table gives
 the transmit engine's north-edge pins, west to east, facing this block. The
 receive-event path comes first and the descriptor path after it. The pin-order
-file ``flow/coyote_txs/pin_order.txt`` carries the same order, and the
-floorplan places the south pins from it.
+file (``flow/coyote_txs/pin_order.txt``, delivered as
+``coyote_txs_pin_order.txt``) carries the same order, and the floorplan places
+the pins from it.
 
 .. list-table::
    :header-rows: 1
@@ -142,19 +97,217 @@ floorplan places the south pins from it.
      - out
      - descriptor
 
-Power
------
+Clocks
+------
 
-The block's only power pins are its ``VDD`` and ``VSS`` stripes on M9, and
-your grid must connect to each of them. Inside the block, signals use M1 to M7
-and M8 and M9 carry power alone, so route no chip signal across the block.
+The block has two clocks, which you treat as asynchronous. Its one crossing,
+the doorbell FIFO, is synchronized inside the block. Both clocks enter on the
+west edge on M4 and drive their own trees, built and routed with the block.
+The SRAM clock pins hang on the ``clk`` tree.
 
-The block is signed off at a static IR drop of at most 3% of the supply on
-each rail, measured from its M9 pins (Coyote-TXS specification, section Power
-grid). Drops in series add, so the block's share is part of the chip's
-budget. Your grid must deliver the supply to the block's M9 pins within the
-chip's limit less the block's 3%. The block's power at the workload comes from
-its run records.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 15 15 40
+
+   * - Clock
+     - Pin position
+     - Mode ``func``
+     - Mode ``shift``
+     - Registers
+   * - ``clk``
+     - y = 45.804 um
+     - 800 MHz
+     - 100 MHz
+     - everything but the doorbell write side, and the SRAMs
+   * - ``db_clk``
+     - y = 48.396 um
+     - 500 MHz
+     - 100 MHz
+     - doorbell FIFO storage, write pointer, ``db_ready``
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets below count from the mean clock arrival at the block's port
+registers, so the mean insertion delay is the latency that you balance your
+clock tree against. Port skew is the largest distance of a port register's
+clock arrival from that mean. The figures count from the clock edge at the
+input of the ``BUFx4_ASAP7_75t_L`` that the SDC takes as the driver of each
+input, clocks included, so they hold that buffer's delay.
+
+.. list-table:: Clock figures of run r04, sign-off extraction, both modes alike
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock and corner
+     - Mean insertion delay
+     - Earliest to latest register
+     - Port skew (limit)
+   * - ``clk`` at SS
+     - 337.7 ps
+     - 323.4 to 356.4 ps
+     - 18.7 ps (62.5 ps)
+   * - ``clk`` at TT
+     - 246.9 ps
+     - 236.8 to 261.6 ps
+     - 13.6 ps (62.5 ps)
+   * - ``clk`` at FF
+     - 195.7 ps
+     - 187.9 to 209.7 ps
+     - 11.2 ps (62.5 ps)
+   * - ``db_clk`` at SS
+     - 105.7 ps
+     - 103.7 to 108.4 ps
+     - 2.5 ps (100 ps)
+   * - ``db_clk`` at TT
+     - 77.6 ps
+     - 75.8 to 80.3 ps
+     - 2.6 ps (100 ps)
+   * - ``db_clk`` at FF
+     - 61.6 ps
+     - 59.8 to 64.3 ps
+     - 2.5 ps (100 ps)
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the time left outside the block, counted from the mean clock
+arrival at the port registers. A minimum delay of 0 means that an input must
+not change, and an output's receiver must not need it held, before that mean
+arrival. Both modes use 35 ps of setup and 8 ps of hold uncertainty, a 5% OCV
+derate on cells and wires and 10% on the SRAMs. Every input is taken as driven
+by a ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The SDC files
+of both modes (``coyote_txs_func.sdc`` and ``coyote_txs_shift.sdc``) hold
+these budgets, and the sign-off limits hold the block to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Clock
+     - ``func``, maximum and minimum
+     - ``shift``, maximum and minimum
+   * - ``evt_valid``, ``evt_data``, ``desc_ready``, ``rst_n`` (inputs)
+     - ``clk``
+     - 560 ps, 0
+     - 4,000 ps, 0
+   * - ``evt_ready``, ``evt_credit``, ``desc_valid``, ``desc_data``,
+       ``elig_*`` (outputs)
+     - ``clk``
+     - 625 ps, 0
+     - 4,000 ps, 0
+   * - ``db_rst_n``, ``db_valid``, ``db_data`` (inputs), ``db_ready``
+       (output)
+     - ``db_clk``
+     - 800 ps, 0
+     - 4,000 ps, 0
+   * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - ``clk``
+     - 500 ps, 0
+     - 4,000 ps, 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``db_clk``
+     - 800 ps, 0
+     - 4,000 ps, 0
+   * - ``scan_en``
+     - both
+     - 500 ps on ``clk``, 800 ps on ``db_clk``, 0
+     - 4,000 ps on each, 0
+
+The ``scan_*`` budgets are 40% of the period of their clock. Inside the block
+the doorbell FIFO's Gray pointers, reset handshake and storage words are
+bounded by a maximum delay of 1,250 ps between the two clocks, and hold is not
+checked across them. These exceptions are in both SDC files and find their
+registers by instance name under ``u_doorbell_fifo``.
+
+Scan
+~~~~
+
+In functional operation ``scan_en`` is held at 0. In ``shift`` both clocks run
+at 100 MHz, and the eight chains run from ``scan_in`` to ``scan_out``. The
+clock gates take ``scan_en`` as their test enable. The chains are stitched by
+the layout, so their lengths can change with each layout. The scan shift
+simulation of run r04's final netlist confirmed the lengths below.
+
+.. list-table:: Scan chains of run r04
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chain
+     - Clock
+     - Length
+     - ``scan_out`` gives
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 2,802
+     - the last flop's value
+   * - 2, 4, 6
+     - ``clk``
+     - 2,803
+     - its complement
+   * - 7
+     - ``db_clk``
+     - 218
+     - the last flop's value
+
+Resets
+------
+
+Both resets are synchronous and active low, and the block has no reset
+synchronizer of its own. Each reset must therefore reach its pin from a
+register on its own clock, within the input budget above, and both clocks must
+run while a reset is low. Each domain can be reset alone while the other
+runs. Coyote-TXS interface, section Resets, gives the exact edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 36
+
+   * - Reset
+     - Clears
+     - Length
+     - First transfer after it
+   * - ``rst_n`` alone
+     - context pipeline, queue state and QP enables, wait queue, arbiter,
+       descriptor FIFO, R2T credits, global registers, and the doorbells in
+       the doorbell FIFO
+     - one ``clk`` edge that samples it low
+     - Let R be the first ``clk`` edge that samples ``rst_n`` high.
+       ``evt_ready`` rises at R, so the first event is taken at R+1.
+       ``db_ready`` falls 3 ``db_clk`` edges after the first ``clk`` edge
+       that samples the reset (at most 4) and rises 4 to 7 ``db_clk``
+       edges after R (at most 10). No descriptor leaves until a QP is
+       enabled and rung.
+   * - ``db_rst_n`` alone
+     - the write side of the doorbell FIFO. Doorbells accepted before the
+       reset are still delivered.
+     - one ``db_clk`` edge that samples it low
+     - Let D be the first ``db_clk`` edge that samples ``db_rst_n`` high.
+       ``db_ready`` rises 4 to 7 ``db_clk`` edges after D (at most 10), or 7
+       edges after the core has taken the last earlier doorbell if that is
+       later. The event and descriptor ports are not affected.
+   * - both, at power-up
+     - every register that a reset clears, from an unknown state
+     - both low together for 8 ``db_clk`` cycles
+     - ``evt_ready`` as after ``rst_n`` alone, ``db_ready`` once the
+       doorbell FIFO's handshake completes
+
+The two sides of the doorbell FIFO clear their pointers together through a
+handshake across the clock boundary. At power-up neither side is in a known
+state, so the resets must overlap long enough for the handshake to start from
+both sides. Coyote-TXS interface asks for at least 4 ``db_clk`` cycles of
+overlap. The four-state simulation of run r04's final netlist passes with 4
+and with 8 cycles, and with 3 it leaves ``db_ready`` unknown after the
+release, so 4 cycles has no margin at all. In simulation each crossing of
+the handshake takes two or three edges, and a synchronizer that resolves late
+in silicon adds one more to each crossing. Your reset controller must therefore
+hold both resets low together for at least 8 ``db_clk`` cycles (16 ns at
+500 MHz), which doubles the simulated minimum and costs nothing at power-up.
+
+The receive engine's R2T credit count must be reset with ``rst_n``, and the
+host enables and rings every QP again after a core reset, as the next section
+states.
 
 Rules for the neighbours
 ------------------------
@@ -190,3 +343,225 @@ The host interface and the host software:
 - reuse a QP for a new connection by disabling it, rewriting its context,
   enabling it and then ringing its doorbell (section QP control and queue
   state).
+
+Power
+-----
+
+The block's supply pins are its M9 straps, which run north to south over the
+whole height. Your chip's power grid must join them from the Pad layer above
+M9 as the table requires. The block's drop analysis feeds each rail at these
+crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Requirement
+   * - Block's M9 straps
+     - 1.6 um wide, ``VDD`` centred at x = 15.56 + 10.8k um and ``VSS`` at
+       x = 12.96 + 10.8k um from the block's origin, k = 0 to 23
+   * - Your Pad-layer straps
+     - east to west, at least 12 um wide, ``VDD`` and ``VSS`` alternating
+       27 um apart, so that each rail has a strap every 54 um
+   * - Joins
+     - a V9 array at every crossing of a Pad strap over an M9 strap of its
+       own rail
+   * - Alignment in the block's analysis
+     - ``VDD`` straps centred at y = 47.25 + 54k um and ``VSS`` at
+       y = 20.25 + 54k um from the block's origin
+
+The alignment in the analysis is the worst of eight alignments 6.75 um apart,
+which cover the whole 54 um pitch, in trial runs of the analysis. Your straps
+can therefore fall anywhere along the block's height.
+
+The drop that the block's analysis reports is the block's share, from the
+crossings to the cells. It is held to at most 3% of the supply on each rail,
+and the measured share is in the table of sign-off figures below. The drop of
+your Pad grid and bumps comes on top of it and is yours to budget, within the
+chip's limit less the block's share. The block's power at the workload is in
+the same table.
+
+SRAM views
+----------
+
+The block holds eight ``fakeram_256x64`` macros in one row along its south
+edge. The kit has a typical-only timing view of the macro, which serves every
+corner with a derate of 10%. Every figure on a path that starts or ends at an
+SRAM pin is therefore an estimate. No port path starts or ends at an SRAM in
+run r04, so the port arcs of the Liberty views are not affected.
+
+The kit has no layout of the macro either. The GDS merge leaves each of the
+eight instances as an empty cell named ``fakeram_256x64``, so you must merge
+the memory layouts into your chip's GDS. The block's DRC and LVS took the
+macros as black boxes with their LEF pins. The SRAM power in the table of
+sign-off figures is also an estimate, taken from the macro's Liberty and 3 mW
+assumed for each macro.
+
+Timing the block flat
+---------------------
+
+Hold sets the block's margin. At FF the hold slack of run r04 is the same in
+both modes, because hold does not depend on the period, and the scan paths are
+timed in ``func`` as well (the case analysis on ``scan_en`` does not remove
+the hold check at a flop's scan input). The classes below hold every endpoint
+within 20 ps of failing.
+
+.. list-table:: Hold endpoints at FF in run r04, both modes alike
+   :header-rows: 1
+   :widths: 24 28 9 9 10 20
+
+   * - Class
+     - Start and end
+     - Within 10 ps
+     - Within 20 ps
+     - Worst
+     - Clock at launch and capture (worst path)
+   * - scan input
+     - ``scan_in`` port to the first flop of its chain
+     - 1
+     - 6
+     - +6.7 ps, ``scan_in[3]``
+     - mean arrival as reference, capture 26.4 ps later after derates
+   * - scan shift
+     - QN to SI of the next flop of a chain, 8,153 of them in the
+       eligibility array
+     - 13
+     - 12,121
+     - +8.8 ps
+     - 10.6 ps later at capture after derates and common-path credit
+   * - input ports
+     - ``evt_data``, ``db_data``, ``db_rst_n``, ``desc_ready`` to their
+       first registers
+     - 1
+     - 190
+     - +9.5 ps, ``evt_data[4]``
+     - mean arrival as reference, capture 25.3 ps later after derates
+   * - register to register
+     - context pipeline stage to stage, ingress to the pipeline,
+       eligibility array to arbiter
+     - 1
+     - 178
+     - +9.8 ps
+     - 21.6 ps later at capture after derates and common-path credit
+   * - SRAM inputs
+     - pipeline write registers to ``wd_in`` and ``we_in``
+     - 0
+     - 171
+     - +10.4 ps
+     - SRAM clock pin 33.6 ps later after derates and common-path credit,
+       50 ps typical hold
+   * - synchronizers
+     - first to second stage in the doorbell FIFO
+     - 0
+     - 4
+     - +19.4 ps
+     - 3.2 ps later at capture after derates and common-path credit
+
+Nominally the launch and capture clocks of the register paths lie within
+about 11 ps of each other. The larger figures in the last column come from
+the 5% derates on the part of the clock path that launch and capture do not
+share. The SRAM clock pins are not balanced with the registers.
+The port paths get no common-path credit, because the SDC takes the launch as
+the mean arrival at the port registers.
+
+The sign-off command's notes on closing (section asap7, at 20,000 cells and
+more) report flat timing on this kit reading hold 4 to 6 ps worse inside a
+block than the block timed alone. A chip that times the block flat must keep
+the following:
+
+- the block's SDC of each mode on the instance, with its port budgets,
+  uncertainties, derates and doorbell exceptions, the last with the instance
+  path added to their register names
+- the block's clock trees and netlist as delivered, with ``clk`` and
+  ``db_clk`` driven at least as strongly as the ``BUFx4_ASAP7_75t_L`` that
+  the block was timed with
+- your launching and capturing registers at the block's ports balanced to
+  the block's mean insertion delay. An outside register clocked earlier than
+  that mean takes the difference off the hold margin at the block's inputs,
+  where the scan inputs have the least. One clocked later takes it off the
+  margin at the block's outputs.
+- a flat hold check at FF in both modes, with the scan paths inside the
+  block. The Liberty views carry hold arcs at the ports but not the paths
+  inside, which set the count above.
+
+Send a flat hold violation inside the block back to the block's team rather
+than repairing it in place. A repair inside would leave the block's GDS, SPEF
+and views out of step with its netlist.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed layout into
+``build/coyote_txs/views``, then reads each back into the timer and fails on
+any view that it cannot read. The Liberty views are written without the input
+drivers of the SDC, which would count into every arc, so their insertion delay
+is that from the pin. Your tool adds your own drivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - View
+     - File
+     - Content and use
+   * - GDS
+     - ``coyote_txs.gds``
+     - the routed layout with the standard cells merged and the SRAMs as
+       empty cells, for your GDS merge
+   * - LEF abstract
+     - ``coyote_txs.lef``
+     - outline, pins, obstructions on M1 to M9, ``VDD`` and ``VSS`` pins on
+       M9, for floorplanning and routing
+   * - Liberty, ``func``
+     - ``coyote_txs_func_ss.lib``, ``coyote_txs_func_tt.lib``,
+       ``coyote_txs_func_ff.lib``
+     - timing of the block at its pins at each corner, with the clock
+       insertion delay as clock tree path arcs, each written with that
+       corner alone loaded, for timing the chip with the block as one cell
+   * - Liberty, ``shift``
+     - ``coyote_txs_shift_ss.lib``, ``coyote_txs_shift_ff.lib``
+     - the same in scan shift, for timing the chip's scan paths
+   * - netlist
+     - ``coyote_txs.v``
+     - final Verilog netlist with scan chains and clock trees, without tap
+       and filler cells, for flat timing and simulation
+   * - SPEF
+     - ``coyote_txs_rcmax.spef``, ``coyote_txs_rcmin.spef``
+     - parasitics of the routed layout, for flat timing. The two are the same
+       extraction, because the kit has one set of extraction rules.
+   * - SDC
+     - ``coyote_txs_func.sdc``, ``coyote_txs_shift.sdc``
+     - clocks, port budgets, derates and exceptions of each mode
+   * - pins
+     - ``coyote_txs_pin_order.txt``, ``coyote_txs_pins.txt``
+     - the pin order of each edge, and every pin's direction, edge, layer
+       and centre as placed
+
+Sign-off figures
+----------------
+
+.. list-table:: Figures of run r04
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, SS / TT / FF
+     - +79.4 / +258.2 / +343.6 ps
+   * - Setup slack, ``shift``, SS / TT / FF
+     - +960.2 / +1,052.8 / +1,103.7 ps
+   * - Hold slack, both modes, SS / TT / FF
+     - +16.6 / +13.5 / +6.7 ps
+   * - Hold slack at the outputs, both modes, FF
+     - +39.3 ps
+   * - Largest clock slew at a register, TT (limit 60 ps)
+     - 24.9 ps
+   * - Power at the workload, TT
+     - 50.1 mW
+   * - of which the SRAMs (estimate), clock tree, leakage
+     - 42.7 mW, 1.8 mW, 1.2 mW
+   * - Static drop, block's share, worst rail (limit 3%)
+     - 1.52% (10.7 mV) on ``VDD``, fed at bump points rather than at the
+       Pad-strap crossings above. The figure at the crossings comes with
+       run r05.

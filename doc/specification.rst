@@ -339,7 +339,12 @@ pointer alone, because the other side would read a changing Gray pointer as
 new entries. A side in reset freezes its pointer and raises a request that is
 held until the other side acknowledges it through a synchronizer, so even a
 one-cycle reset is seen. Both pointers are then cleared together while
-``db_ready`` is low. A reset of one cycle is enough for either domain.
+``db_ready`` is low. While the other domain runs out of reset, a reset of one
+cycle is enough for either domain. At power-up neither side of the handshake
+is in a known state, so both resets must be low together for at least 4
+``db_clk`` cycles. The four-state simulation of the final netlist passes at 4
+and leaves ``db_ready`` unknown at 3, so the integration notes ask the chip
+for 8.
 
 Clocks and scan
 ---------------
