@@ -65,7 +65,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture ir-map hold-classes equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture ir-map hold-classes mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -249,6 +249,16 @@ reset-xcheck: $(BUILD_DIR)/final.odb
 
 sim-faults: $(BUILD_DIR)/final.odb
 	tests/run_sim_faults.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt
+
+# Prove the mutants that the sign-off's mutant check leaves alive equal to the RTL, and show the
+# proofs failing on their fault patches (about 20 minutes, outside CI)
+mutant-proofs:
+	tests/mutants/run_proofs.sh $(BUILD_DIR)/mutant_proofs
+	@for fault in tests/mutants/faults/*.patch; do \
+		if tests/mutants/run_proofs.sh $(BUILD_DIR)/mutant_faults faults/$$(basename $$fault); then \
+			echo "make: the proof passed on $$fault, which changes outputs"; exit 1; \
+		fi; \
+	done
 
 # Murphi models, with each deliberate fault's counterexample
 model:

@@ -11,7 +11,9 @@ Ports
 
 Every output is driven straight from a register. A transfer takes place at a
 rising edge of its clock at which valid, ready and that domain's reset
-(``rst_n`` or ``db_rst_n``) are all high.
+(``rst_n`` or ``db_rst_n``) are all high. A data output (``desc_data``,
+``elig_qp`` and ``elig_class``) is defined only while its valid is high, and
+the receiver must ignore it otherwise.
 
 .. list-table::
    :header-rows: 1

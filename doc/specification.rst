@@ -655,7 +655,8 @@ in ``design.json``.
        steady-state rate (``FIGURE cycles_per_descriptor``), activity for power
    * - ``latency``
      - R2T and ACK events on an idle block and beside a streaming QP, in both
-       phases of the stream (``FIGURE event_to_eligible_cycles``)
+       phases of the stream (``FIGURE event_to_eligible_cycles``), and the
+       descriptor rate of the streaming QP beside them
    * - ``core_reset``
      - core reset alone in mid-traffic, one-cycle pulses, a transfer at the
        edge that samples reset, an access in the first cycle after it
@@ -688,6 +689,57 @@ in ``design.json``.
 The two figures are held by the goals ``bench_cycles_per_descriptor`` (from
 the workload run) and ``bench_max_event_to_eligible_cycles`` (the maximum over
 the runs that print it) in the specification's limits.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check left five mutants alive on the first
+full layout (run r04). Each is answered by a test or by an equivalence proof
+of the mutated RTL against the original, never by a change to the design.
+``tests/mutants/run_proofs.sh`` applies each mutation as a patch to a copy of
+the RTL and proves the mutated module's outputs equal to the original's over
+every input sequence from the zero state, by induction. It reads each clock
+gate as a register enable, and it fails, as it must, on the three patches in
+``tests/mutants/faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Mutant
+     - Answer
+     - Evidence
+   * - Minimum grant spacing of 4 cycles in place of 3 (arbiter ``pace``)
+     - test
+     - The ``latency`` run counts the descriptors of QP 4 while single R2T
+       and ACK events delay its builds, and fails below one in four cycles
+       (116 descriptors in 474 cycles with the mutant, 119 in 468 without).
+   * - Doorbell term of one group's clock gate enable held at 1
+       (eligibility array)
+     - proof
+     - ``eligibility_group_write_open``: outputs equal.
+   * - First in-flight entry matched without its valid bit (arbiter
+       ``done_match``)
+     - proof
+     - ``arbiter_done_match_without_valid``: outputs equal.
+   * - Completion check beside an enable or disable update dropped
+       (eligibility array ``arrival_accept``)
+     - proof in two steps
+     - ``eligibility_arrival_beside_control``: the context pipeline never
+       passes a completion while an enable or disable is in P3, and with such
+       completions masked the mutated array equals the original. The link
+       between the steps, that a held completion is not valid at the
+       pipeline's output, is read from the event ingress RTL, not proved.
+   * - Reset term of the descriptor output register's clock gate removed
+     - proof of the defined outputs
+     - ``descriptor_output_gate_without_reset``: outputs equal with
+       ``desc_data`` compared only while ``desc_valid`` is high, which is all
+       that Coyote-TXS interface defines. Compared raw, ``desc_data`` differs
+       during a reset.
+
+The proofs start from every register at 0 with every input free in every
+cycle, resets included, so they cover each state reached through a reset but
+not an arbitrary power-up state.
 
 Reference model
 ~~~~~~~~~~~~~~~
