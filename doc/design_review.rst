@@ -300,3 +300,56 @@ fourth cycle with at most two held and grants at least three cycles apart.
        P1 to P3, so the read returns the credit with exactly the completions
        that came before it.
      - ``backpressure``
+
+Review of the first full layout
+-------------------------------
+
+The routed layout of run r04, which passed the sign-off, was read again for
+faults that the checks do not show. Each finding below is a concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The drop analysis fed each rail at points every 54 um, 27 um apart for
+       the two rails, and called them bumps. A flip-chip's bumps stand about
+       150 um apart, so no chip provides that feed, and the 1.52% of run r04
+       rested on it.
+     - serious
+     - The chip's grid joins the block's M9 straps from Pad-layer straps,
+       each rail every 54 um, and the integration notes state it as a
+       requirement. Trial analyses at 108 and 81 um gave 3.27% and 2.58%;
+       at 54 um every alignment gave at most 1.45%.
+     - drop check of run r05
+   * - 2
+     - The starting utilization of 53% counts the netlist before the
+       floorplan swaps in scan flops and adds taps. With them the start is
+       57.5%, and placement reports 59%, which the specification did not
+       say.
+     - minor
+     - The specification's floorplan section states which netlist the 53%
+       counts and the start with scan flops. The outline is kept.
+     - floorplan stage of run r03
+   * - 3
+     - Five mutants survived the mutant check. One of them, a minimum grant
+       spacing of four cycles in place of three, lowers the descriptor rate
+       beside events, which no run measured.
+     - serious
+     - The ``latency`` run measures the rate beside events. The other four
+       are proved to change no defined output (Coyote-TXS specification,
+       section Surviving mutants).
+     - ``latency``, ``make mutant-proofs``
+   * - 4
+     - Hold at FF was +6.7 ps, set by the ``scan_in`` ports and scan shift
+       paths, and flat timing at the chip can read a block's hold 4 to 6 ps
+       worse than the block alone.
+     - serious
+     - The ECO stage repairs hold to 12 ps in its own timing. The sign-off
+       reads +12.3 ps after it.
+     - slack check of run r05, ``make hold-classes``

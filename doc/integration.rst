@@ -7,9 +7,9 @@ place each instance with its south edge facing the north edge of its port's
 transmit engine and its west edge toward the host interface and the clock
 sources. Its ports, formats and registers are defined in Coyote-TXS interface.
 
-The figures below come from run r04, the whole sign-off of the routed layout
-of commit 053c743. Each table names the run that made its figures, and is
-updated when a later run replaces them.
+The figures below come from run r05, the whole sign-off of the routed layout
+of commit 2ecec0b, unless a table names another run. Each table names the run
+that made its figures, and is updated when a later run replaces them.
 
 Pins
 ----
@@ -26,7 +26,7 @@ on the west edge. The LEF abstract gives every pin's shape and position.
    * - Edge
      - Layers
      - Pins, in order
-     - Span from the die origin (r04 final DEF)
+     - Span from the die origin (r05 final DEF)
    * - west
      - M4, M6
      - ``clk``, ``rst_n``, ``db_clk``, ``db_rst_n``, ``db_valid``,
@@ -135,7 +135,7 @@ clock arrival from that mean. The figures count from the clock edge at the
 input of the ``BUFx4_ASAP7_75t_L`` that the SDC takes as the driver of each
 input, clocks included, so they hold that buffer's delay.
 
-.. list-table:: Clock figures of run r04, sign-off extraction, both modes alike
+.. list-table:: Clock figures of run r05, sign-off extraction, both modes alike
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -144,20 +144,20 @@ input, clocks included, so they hold that buffer's delay.
      - Earliest to latest register
      - Port skew (limit)
    * - ``clk`` at SS
-     - 337.7 ps
-     - 323.4 to 356.4 ps
-     - 18.7 ps (62.5 ps)
+     - 338.0 ps
+     - 322.5 to 356.8 ps
+     - 18.8 ps (62.5 ps)
    * - ``clk`` at TT
-     - 246.9 ps
-     - 236.8 to 261.6 ps
-     - 13.6 ps (62.5 ps)
+     - 247.1 ps
+     - 236.2 to 261.7 ps
+     - 13.7 ps (62.5 ps)
    * - ``clk`` at FF
-     - 195.7 ps
-     - 187.9 to 209.7 ps
-     - 11.2 ps (62.5 ps)
+     - 195.8 ps
+     - 187.5 to 209.7 ps
+     - 11.1 ps (62.5 ps)
    * - ``db_clk`` at SS
      - 105.7 ps
-     - 103.7 to 108.4 ps
+     - 103.7 to 108.3 ps
      - 2.5 ps (100 ps)
    * - ``db_clk`` at TT
      - 77.6 ps
@@ -228,9 +228,9 @@ In functional operation ``scan_en`` is held at 0. In ``shift`` both clocks run
 at 100 MHz, and the eight chains run from ``scan_in`` to ``scan_out``. The
 clock gates take ``scan_en`` as their test enable. The chains are stitched by
 the layout, so their lengths can change with each layout. The scan shift
-simulation of run r04's final netlist confirmed the lengths below.
+simulation of run r05's final netlist confirmed the lengths below.
 
-.. list-table:: Scan chains of run r04
+.. list-table:: Scan chains of run r05
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -401,69 +401,62 @@ assumed for each macro.
 Timing the block flat
 ---------------------
 
-Hold sets the block's margin. At FF the hold slack of run r04 is the same in
-both modes, because hold does not depend on the period, and the scan paths are
-timed in ``func`` as well (the case analysis on ``scan_en`` does not remove
-the hold check at a flop's scan input). The classes below hold every endpoint
-within 20 ps of failing.
+Hold sets the block's margin. The ECO stage repairs hold to 12 ps in the
+flow's own timing, so that the block keeps room for the chip. At FF the hold
+slack is the same in both modes, because hold does not depend on the period,
+and the scan paths are timed in ``func`` as well (the case analysis on
+``scan_en`` does not remove the hold check at a flop's scan input). The table
+gives every class with an endpoint within 20 ps of failing, from ``make
+hold-classes``.
 
-.. list-table:: Hold endpoints at FF in run r04, both modes alike
+.. list-table:: Hold endpoints at FF in run r05, both modes alike
    :header-rows: 1
-   :widths: 24 28 9 9 10 20
+   :widths: 24 34 10 10 22
 
    * - Class
      - Start and end
-     - Within 10 ps
+     - Within 15 ps
      - Within 20 ps
      - Worst
-     - Clock at launch and capture (worst path)
-   * - scan input
-     - ``scan_in`` port to the first flop of its chain
-     - 1
-     - 6
-     - +6.7 ps, ``scan_in[3]``
-     - mean arrival as reference, capture 26.4 ps later after derates
    * - scan shift
-     - QN to SI of the next flop of a chain, 8,153 of them in the
-       eligibility array
-     - 13
-     - 12,121
-     - +8.8 ps
-     - 10.6 ps later at capture after derates and common-path credit
-   * - input ports
-     - ``evt_data``, ``db_data``, ``db_rst_n``, ``desc_ready`` to their
-       first registers
-     - 1
-     - 190
-     - +9.5 ps, ``evt_data[4]``
-     - mean arrival as reference, capture 25.3 ps later after derates
+     - QN to SI of the next flop of a chain
+     - 293
+     - 10,312
+     - +12.3 ps, ``u_context_pipe.p3_wdata[232]``
    * - register to register
      - context pipeline stage to stage, ingress to the pipeline,
        eligibility array to arbiter
-     - 1
-     - 178
-     - +9.8 ps
-     - 21.6 ps later at capture after derates and common-path credit
+     - 0
+     - 80
+     - +15.8 ps
    * - SRAM inputs
      - pipeline write registers to ``wd_in`` and ``we_in``
      - 0
-     - 171
-     - +10.4 ps
-     - SRAM clock pin 33.6 ps later after derates and common-path credit,
-       50 ps typical hold
+     - 125
+     - +15.9 ps
+   * - input ports
+     - ``evt_data``, ``db_data``, ``db_rst_n``, ``desc_ready`` to their
+       first registers
+     - 0
+     - 79
+     - +16.6 ps, ``evt_data[103]``
+   * - scan input
+     - ``scan_in`` port to the first flop of its chain
+     - 0
+     - 1
+     - +16.9 ps, ``scan_in[5]``
    * - synchronizers
      - first to second stage in the doorbell FIFO
      - 0
-     - 4
+     - 3
      - +19.4 ps
-     - 3.2 ps later at capture after derates and common-path credit
 
-Nominally the launch and capture clocks of the register paths lie within
-about 11 ps of each other. The larger figures in the last column come from
-the 5% derates on the part of the clock path that launch and capture do not
-share. The SRAM clock pins are not balanced with the registers.
-The port paths get no common-path credit, because the SDC takes the launch as
-the mean arrival at the port registers.
+No endpoint is within 10 ps. Nominally the launch and capture clocks of the
+register paths lie within about 10 ps of each other, and the 5% derates on
+the part of the clock path that launch and capture do not share take the
+rest. The SRAM clock pins are not balanced with the registers. The port paths
+get no common-path credit, because the SDC takes the launch as the mean
+arrival at the port registers.
 
 The sign-off command's notes on closing (section asap7, at 20,000 cells and
 more) report flat timing on this kit reading hold 4 to 6 ps worse inside a
@@ -541,27 +534,26 @@ is that from the pin. Your tool adds your own drivers.
 Sign-off figures
 ----------------
 
-.. list-table:: Figures of run r04
+.. list-table:: Figures of run r05
    :header-rows: 1
    :widths: 55 45
 
    * - Figure
      - Value
    * - Setup slack, ``func``, SS / TT / FF
-     - +79.4 / +258.2 / +343.6 ps
+     - +80.8 / +256.9 / +341.5 ps
    * - Setup slack, ``shift``, SS / TT / FF
-     - +960.2 / +1,052.8 / +1,103.7 ps
+     - +960.4 / +1,052.9 / +1,103.8 ps
    * - Hold slack, both modes, SS / TT / FF
-     - +16.6 / +13.5 / +6.7 ps
+     - +32.7 / +19.5 / +12.3 ps
    * - Hold slack at the outputs, both modes, FF
-     - +39.3 ps
+     - +38.7 ps
    * - Largest clock slew at a register, TT (limit 60 ps)
-     - 24.9 ps
+     - 27.0 ps
    * - Power at the workload, TT
      - 50.1 mW
    * - of which the SRAMs (estimate), clock tree, leakage
      - 42.7 mW, 1.8 mW, 1.2 mW
    * - Static drop, block's share, worst rail (limit 3%)
-     - 1.52% (10.7 mV) on ``VDD``, fed at bump points rather than at the
-       Pad-strap crossings above. The figure at the crossings comes with
-       run r05.
+     - 1.45% (10.2 mV) on ``VDD`` at the SRAM ``u_sram_r2t0``, and 0.86%
+       (6.0 mV) on ``VSS``

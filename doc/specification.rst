@@ -794,8 +794,8 @@ The project's own checks cover what the command does not measure.
 Measured results
 ----------------
 
-The figures below come from the whole sign-off run r04 on the routed layout
-of commit 053c743 (run records in ``runs/``).
+The figures below come from the whole sign-off run r05 on the routed layout
+of commit 2ecec0b (run records in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -803,20 +803,22 @@ of commit 053c743 (run records in ``runs/``).
 
    * - Figure
      - Measured
-   * - cells after synthesis
-     - 89,271
+   * - cells after synthesis, placed cells after routing
+     - 89,271, 103,833
    * - cell area after routing
-     - 15,840 um2
+     - 15,983 um2
    * - die and core
      - 270.918 x 137.700 um, core 266.60 x 133.38 um
    * - setup WNS at SS, ``func`` and ``shift``
-     - +79.4 ps, +960.2 ps
+     - +80.8 ps, +960.4 ps
    * - hold WNS at FF, ``func`` and ``shift``
-     - +6.7 ps, +6.7 ps
+     - +12.3 ps, +12.3 ps
    * - SLVT share
-     - 2.6%
-   * - static IR drop, worst rail
-     - 1.52%
+     - 2.5%
+   * - static IR drop, worst rail (estimate)
+     - 1.45%
+   * - power on the workload at TT (estimate)
+     - 50.1 mW
    * - cycles per descriptor
      - 4.00
    * - event to eligible, worst run

@@ -53,3 +53,12 @@ otherwise. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 15,840 um2
+   * - r05
+     - 2ecec0b
+     - whole sign-off
+     - +80.8 ps
+     - 0
+     - +12.3 ps at FF
+     - 0
+     - 0
+     - 15,983 um2
