@@ -62,3 +62,12 @@ otherwise. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 15,983 um2
+   * - r06
+     - 98f06a6
+     - release sign-off
+     - +80.8 ps
+     - 0
+     - +12.3 ps at FF
+     - 0
+     - 0
+     - 15,983 um2

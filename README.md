@@ -49,10 +49,20 @@ Figures on paths through the SRAMs, the power and the drop rest on the SRAMs'
 typical-only view with a 10% derate and 3 mW assumed for each, so they are
 estimates. The records of each run are in [runs/](runs/runs.rst).
 
-What is open: nothing against the targets. The power-up reset needs both
-resets low together for 4 `db_clk` cycles with no margin in simulation, so the
-integration notes ask the chip for 8. The chip's own supply drop, from its
-bumps to the Pad-layer grid that feeds the block, is the chip's to analyse.
+Every target above is closed, at sign-off and in the project's own checks,
+and nothing is open against the targets. Two points are left to the chip. The
+power-up reset needs both resets low together for 4 `db_clk` cycles with no
+margin in simulation, so the integration notes ask the chip for 8. The chip's
+own supply drop, from its bumps to the Pad-layer grid that feeds the block, is
+the chip's to analyse.
+
+## Release
+
+This README describes release 1.0, commit 98f06a6. On fresh clones of that
+commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt the layout, gave
+SIGNOFF PASS with the release bars and passed the project's own checks and
+the views' read-back in 71 minutes, and CI passed with 7 of 7 steps in 553 s
+(run r06). Later commits add only run records and documents.
 
 ## Test
 
@@ -65,9 +75,10 @@ checks beside the flow through placement, then, side by side, the floorplan
 and scan check with its fault runs, the check for 256x128 SRAMs in every
 netlist, the equivalence proof of the placed netlist against the RTL, and an
 early sign-off run on the placed DEF. Each step logs into `build/ci`, and the
-run ends with a line `N passed, N failed`. On a fresh clone of commit db3467b
-it took 579 s on this machine, with 7 passed; the last CI run of a landing,
-before the steps ran side by side, took 874 s.
+run ends with a line `N passed, N failed`. The last CI run, on a fresh clone
+of the release commit 98f06a6, passed 7 of 7 steps in 553 s (run r06). Before
+the steps ran side by side, CI took about 35 minutes on this machine, and 874 s
+on the CI machine of the last landing.
 
 `make` builds the layout to GDS. `make signoff` rebuilds it and runs the whole
 sign-off (with `SIGNOFF_FLAGS=--record` it rewrites `runs/signoff.csv`, with
