@@ -18,16 +18,15 @@ The sign-off command, with the release bars:
   PASS  ir           2 of 2 items passed, 1961 s
   PASS  clocks       16 of 16 items passed, 2357 s
   PASS  record       17 of 17 items passed, 0 s
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   figures: bench_cycles_per_descriptor=4 bench_event_to_eligible_cycles=6 synth_cells=89271
     die_area_um2=37305 core_area_um2=35559 cell_area_um2=15983 wire_length_um=1.0172e+06
     power_mw=50.081 period_ns=1.25 setup_slack_ns=0.080828 hold_slack_ns=0.012333
   SIGNOFF PASS coyote_txs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Every figure equals that of run r05, which ``record`` compared against
-``runs/signoff.csv``. ``lock`` had nothing to compare in a clone outside the
-project's own checkout; in the checkout it passed on the same limits before
-run r05.
+``runs/signoff.csv``. ``lock`` found no locked originals to compare beside a
+clone outside the project's own checkout, so it was not applicable. In the
+checkout it passed on the same limits before run r05.
 
 The project's own checks on the same build:
 
