@@ -79,10 +79,12 @@ gds: $(BUILD_DIR)/final.gds
 # Stage signatures
 # A signature holds a hash of the stage's inputs and settings, and is rewritten only when that
 # hash changes, so a stage runs again when the content of its inputs changes, not their dates.
+# Each make writes its own temporary file, because CI runs several makes on one build at once.
 define signature
 	@mkdir -p $(BUILD_DIR)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: $(notdir $@) changed"; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@ && echo "make: $(notdir $@) changed"; fi
 endef
 
 $(BUILD_DIR)/synth.sig: FORCE
