@@ -155,6 +155,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sig
 # so the maximum and minimum RC SPEF are both the final layout's one extraction, unscaled.
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_TIMING := func:slow func:typical func:fast shift:slow shift:fast
+VIEW_CONSTRAINTS := func:slow func:fast shift:slow shift:fast
 VIEWS_CHECK = VIEWS_DIR=$(VIEWS_DIR) VIEW_TIMING='$(VIEW_TIMING)' tclsh flow/checks/check_views.tcl
 .PHONY: view-faults
 views: $(BUILD_DIR)/final.gds
@@ -163,6 +164,19 @@ views: $(BUILD_DIR)/final.gds
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_PART=layout $(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl > $(VIEWS_DIR)/logs/layout.log 2>&1 || \
 		{ tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
 	@grep '^views:' $(VIEWS_DIR)/logs/layout.log
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmax.spef
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmin.spef
+	cp $(SDC_FILE) $(SDC_SHIFT) $(VIEWS_DIR)/
+	cp flow/$(DESIGN_TOP)/pin_order.txt $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
+	@for view in $(VIEW_CONSTRAINTS); do \
+		echo "make: resolved constraints, $${view%:*} mode at the $${view#*:} corner"; \
+		log=$(VIEWS_DIR)/logs/$${view/:/_}_constraints.log; \
+		VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$${view%:*} FLOW_CORNER=$${view#*:} \
+			openroad -no_init -no_splash -threads $(THREADS) -exit flow/write_constraints.tcl > $$log 2>&1 || \
+			{ tail -20 $$log; exit 1; }; \
+		grep '^views:' $$log; \
+	done
 	@for view in $(VIEW_TIMING); do \
 		echo "make: timing view, $${view%:*} mode at the $${view#*:} corner"; \
 		log=$(VIEWS_DIR)/logs/$${view/:/_}.log; \
@@ -170,16 +184,12 @@ views: $(BUILD_DIR)/final.gds
 			$(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep '^views:' $$log; \
 	done
-	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
-	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmax.spef
-	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmin.spef
-	cp $(SDC_FILE) $(SDC_SHIFT) $(VIEWS_DIR)/
-	cp flow/$(DESIGN_TOP)/pin_order.txt $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
 	@echo "make: reading the views back"
 	$(VIEWS_CHECK)
 	@ls -l $(VIEWS_DIR)
 
-# Show that the read-back fails on a truncated, renamed, empty or missing view
+# Show that the read-back fails on a truncated, renamed, empty or missing view, on pins under
+# an obstruction and on cut constraints
 view-faults:
 	VIEW_TIMING='$(VIEW_TIMING)' flow/checks/run_view_faults.sh $(VIEWS_DIR)
 

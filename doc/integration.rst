@@ -46,9 +46,10 @@ on the west edge. The LEF abstract gives every pin's shape and position.
      - none
      -
 
-The abstract obstructs M1 to M9 over the whole outline, so your signal
-routes go around the block. Over it the Pad layer carries your power straps
-(section Power).
+The abstract obstructs M1 to M9 over the whole outline except round each pin
+shape, where the obstruction stands back by the layer's spacing, so your
+router reaches every pin from outside the block and your signal routes go
+around it. Over it the Pad layer carries your power straps (section Power).
 
 South-edge pin order
 ~~~~~~~~~~~~~~~~~~~~
@@ -504,8 +505,9 @@ is that from the pin. Your tool adds your own drivers.
        empty cells, for your GDS merge
    * - LEF abstract
      - ``coyote_txs.lef``
-     - outline, pins, obstructions on M1 to M9, ``VDD`` and ``VSS`` pins on
-       M9, for floorplanning and routing
+     - outline, pins, ``VDD`` and ``VSS`` pins on M9, and obstructions on M1
+       to M9 over the whole die except round each pin shape, cut back by the
+       layer's spacing, for floorplanning and routing
    * - Liberty, ``func``
      - ``coyote_txs_func_ss.lib``, ``coyote_txs_func_tt.lib``,
        ``coyote_txs_func_ff.lib``
@@ -525,7 +527,17 @@ is that from the pin. Your tool adds your own drivers.
        extraction, because the kit has one set of extraction rules.
    * - SDC
      - ``coyote_txs_func.sdc``, ``coyote_txs_shift.sdc``
-     - clocks, port budgets, derates and exceptions of each mode
+     - clocks, port budgets, derates and exceptions of each mode as signed
+       off. They count the port budgets from the clock's mean arrival at the
+       registers with the sign-off's SDC helper (``/opt/signoff/sdc.tcl``),
+       which your installation may not have.
+   * - SDC, resolved
+     - ``coyote_txs_func_ss.sdc``, ``coyote_txs_func_ff.sdc``,
+       ``coyote_txs_shift_ss.sdc``, ``coyote_txs_shift_ff.sdc``
+     - the same constraints as the timer resolved them on the final layout
+       with that corner alone loaded, each port budget with the reference
+       register that the sign-off picks at the corner, sourcing no helper,
+       for timing the netlist with the SPEF
    * - pins
      - ``coyote_txs_pin_order.txt``, ``coyote_txs_pins.txt``
      - the pin order of each edge, and every pin's direction, edge, layer

@@ -792,7 +792,8 @@ The project's own checks cover what the command does not measure.
      - SLVT share of the cells, no 256x128 macro in any netlist
    * - view read-back
      - every hand-off view is read back into the timer, with its pins, arcs
-       and worst slacks
+       and worst slacks, and no pin of the abstract lies under an
+       obstruction of its own layer
    * - mutant proofs
      - each mutant that survives the command's mutant check changes no
        defined output (section Surviving mutants), outside ``make signoff``

@@ -134,6 +134,30 @@ if {[setting CHECK_VIEW ""] eq "lef"} {
         }
         unreadable $view "[llength $faults] pins are on the wrong layer or missing"
     }
+
+    # Find pin shapes that an obstruction on their own layer overlaps
+    set covered {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach pin [$mpin getGeometry] {
+                foreach box [$master getObstructions] {
+                    if {[$box getTechLayer] eq [$pin getTechLayer]
+                            && [$box xMin] < [$pin xMax] && [$pin xMin] < [$box xMax]
+                            && [$box yMin] < [$pin yMax] && [$pin yMin] < [$box yMax]} {
+                        dict incr covered "[$mterm getName] on [[$pin getTechLayer] getName]"
+                        break
+                    }
+                }
+            }
+        }
+    }
+    if {[dict size $covered]} {
+        foreach key [lrange [dict keys $covered] 0 4] {
+            puts "check_views: $view: pin $key under an obstruction"
+        }
+        unreadable $view "[dict size $covered] pins lie under obstructions of their own layer"
+    }
+    puts "check_views: $view: every pin shape clear of the obstructions on its layer"
     write_pins lef $signals $supplies
     finish_session lef "[llength $signals] signal pins on [join [lsort -unique [lmap {key count} $layers { if {[lindex $key 0] in {SIGNAL CLOCK}} { lindex $key 1 } else continue }]] {, }], supplies on M9"
 }
@@ -339,14 +363,14 @@ if {[setting CHECK_VIEW ""] eq "netlist"} {
         unreadable $view "holds $physical fill, tap or decap cells"
     }
 
-    # Time the functional mode on the SPEF, as the sign-off does at this corner
+    # Time the functional mode on the SPEF against the resolved constraints, which source no helper
     if {[catch { read_spef $views_dir/$spef } message]} {
         unreadable $spef "cannot be read: $message"
     }
-    set ::clock_tree_built 1
-    unset -nocomplain ::env(SDC_DRIVERS)
-    read_sdc $views_dir/${design}_func.sdc
-    set_propagated_clock [all_clocks]
+    set sdc ${design}_func_[dict get $processes $corner].sdc
+    if {[catch { read_sdc $views_dir/$sdc } message]} {
+        unreadable $sdc "cannot be read: $message"
+    }
 
     # Hold every loaded net to an annotation
     # The drivers of unloaded nets, such as an adder's unused carry, have no wire to extract.
@@ -378,7 +402,7 @@ if {[setting CHECK_VIEW ""] eq "netlist"} {
     set setup [worst_path max]
     set hold [worst_path min]
     if {$setup eq "" || $hold eq ""} {
-        unreadable $view "times no path against ${design}_func.sdc"
+        unreadable $view "times no path against $sdc"
     }
     puts "check_views: $view: read $spef at $corner, every loaded net annotated, $unloaded drivers of unloaded nets"
     puts "check_views: $view: func at $corner, worst setup slack $setup"
@@ -406,7 +430,7 @@ foreach timing $timing_views {
     lappend libraries ${design}_${mode}_[dict get $processes $corner].lib
 }
 set expected [concat [list $design.gds $design.lef $design.v ${design}_rcmax.spef ${design}_rcmin.spef \
-    ${design}_func.sdc ${design}_shift.sdc ${design}_pin_order.txt ${design}_pins.txt] $libraries]
+    ${design}_func.sdc ${design}_shift.sdc ${design}_func_ss.sdc ${design}_func_ff.sdc ${design}_shift_ss.sdc ${design}_shift_ff.sdc ${design}_pin_order.txt ${design}_pins.txt] $libraries]
 set present 0
 foreach name $expected {
     set path $views_dir/$name
@@ -434,8 +458,8 @@ foreach timing $timing_views lib $libraries {
     lappend sessions [file rootname $lib] sta [list CHECK_VIEW liberty CHECK_TIMING $timing] \
         [list $lib ${design}_[lindex [split $timing :] 0].sdc]
 }
-lappend sessions netlist_slow openroad {CHECK_VIEW netlist CHECK_CORNER slow} [list $design.v ${design}_rcmax.spef ${design}_func.sdc]
-lappend sessions netlist_fast openroad {CHECK_VIEW netlist CHECK_CORNER fast} [list $design.v ${design}_rcmin.spef ${design}_func.sdc]
+lappend sessions netlist_slow openroad {CHECK_VIEW netlist CHECK_CORNER slow} [list $design.v ${design}_rcmax.spef ${design}_func_ss.sdc]
+lappend sessions netlist_fast openroad {CHECK_VIEW netlist CHECK_CORNER fast} [list $design.v ${design}_rcmin.spef ${design}_func_ff.sdc]
 set only [setting CHECK_ONLY ""]
 set script [file normalize [info script]]
 set run 0

@@ -20,6 +20,8 @@ truncated_liberty | ${design}_func_tt.lib | truncate | ${design}_func_tt     | c
 renamed_pin       | ${design}_func_tt.lib | rename   | lef ${design}_func_tt | missing (signal evt_valid)
 empty_netlist     | $design.v             | empty    | netlist_slow          | empty
 missing_abstract  | $design.lef           | remove   | lef                   | missing
+obstructed_pins   | $design.lef           | obstruct | lef                   | lie under obstructions
+cut_constraints   | ${design}_func_ss.sdc | truncate | netlist_slow          | cannot be read
 "
 
 # Link every view into a folder of the run's own and change one file in a copy
@@ -36,6 +38,8 @@ make_views() {
         truncate) head -c $(( $(stat -c %s "$views/$file") / 2 )) "$views/$file" > "$dir/$file" ;;
         rename) sed 's/pin("evt_valid")/pin("evt_valid_renamed")/' "$views/$file" > "$dir/$file" ;;
         empty) : > "$dir/$file" ;;
+        obstruct) awk '/^ *SIZE / { size = $2 " " $4 } { print } /^ *OBS *$/ { print "    LAYER M9 ;"; print "     RECT  0 0 " size " ;" }' \
+            "$views/$file" > "$dir/$file" ;;
         remove) ;;
     esac
 }

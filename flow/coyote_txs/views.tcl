@@ -12,7 +12,101 @@ set block [ord::get_db_block]
 if {$::env(VIEW_PART) eq "layout"} {
 
     # Write the abstract, every layer in use blocked over the die
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
+    set lef_file $views_dir/$design_top.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # Collect the pin shapes of each layer, grown by the layer's spacing
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set holes {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set space [$layer getSpacing]
+                dict lappend holes [$layer getName] [list \
+                    [expr {max([$box xMin] - $space, [$die xMin])}] [expr {max([$box yMin] - $space, [$die yMin])}] \
+                    [expr {min([$box xMax] + $space, [$die xMax])}] [expr {min([$box yMax] + $space, [$die yMax])}]]
+            }
+        }
+    }
+
+    # Cut each pin layer's obstruction round its pins
+    # The abstract blocks a whole layer, pins included, and some routers then reach no pin on it.
+    # The obstruction is rebuilt as the die less the grown pin shapes, in upright slabs.
+    set cut {}
+    dict for {name boxes} $holes {
+        set edges [list [$die xMin] [$die xMax]]
+        foreach box $boxes {
+            lappend edges [lindex $box 0] [lindex $box 2]
+        }
+        set edges [lsort -integer -unique $edges]
+        set slabs {}
+        foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+            set covered {}
+            foreach box $boxes {
+                if {[lindex $box 0] <= $left && [lindex $box 2] >= $right} {
+                    lappend covered [list [lindex $box 1] [lindex $box 3]]
+                }
+            }
+            set open {}
+            set bottom [$die yMin]
+            foreach span [lsort -integer -index 0 $covered] {
+                if {[lindex $span 0] > $bottom} {
+                    lappend open [list $bottom [lindex $span 0]]
+                }
+                set bottom [expr {max($bottom, [lindex $span 1])}]
+            }
+            if {$bottom < [$die yMax]} {
+                lappend open [list $bottom [$die yMax]]
+            }
+
+            # Widen the last slab where the open spans repeat
+            if {[llength $slabs] && [lindex $slabs end 2] eq $open} {
+                lset slabs end 1 $right
+            } else {
+                lappend slabs [list $left $right $open]
+            }
+        }
+        set rects {}
+        foreach slab $slabs {
+            lassign $slab left right open
+            foreach span $open {
+                lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+                    [expr {$left / double($dbu)}] [expr {[lindex $span 0] / double($dbu)}] \
+                    [expr {$right / double($dbu)}] [expr {[lindex $span 1] / double($dbu)}]]
+            }
+        }
+        dict set cut $name $rects
+    }
+
+    # Replace the whole-die rectangle of each pin layer in the abstract's obstructions
+    set file [open $lef_file]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+    set written {}
+    set in_obstruction 0
+    set layer ""
+    foreach line $lines {
+        if {[string trim $line] eq "OBS"} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+            set layer $name
+        } elseif {$in_obstruction && [string match "*RECT*" $line] && [dict exists $cut $layer]} {
+            lappend written {*}[dict get $cut $layer]
+            puts "views: obstruction on $layer cut round [llength [dict get $holes $layer]] pin shapes,\
+                [llength [dict get $cut $layer]] rectangles"
+            dict unset cut $layer
+            continue
+        }
+        lappend written $line
+    }
+    if {[dict size $cut]} {
+        stop_flow "no whole-die obstruction to cut on [dict keys $cut]"
+    }
+    set file [open $lef_file w]
+    puts $file [join $written \n]
+    close $file
     puts "views: wrote $design_top.lef"
 
     # Write the netlist without fill, tap, decap and boundary cells
@@ -28,8 +122,6 @@ if {$::env(VIEW_PART) eq "layout"} {
     puts "views: wrote $design_top.v without [tcl::mathop::+ {*}[dict values $physical]] physical cells of [dict size $physical] masters"
 
     # List each pin as placed: name, direction, use, edge, layer and centre in um
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
     set file [open $views_dir/${design_top}_pins.txt w]
     puts $file [format "%-16s %-6s %-6s %-6s %-5s %10s %10s" pin dir use edge layer x_um y_um]
     set count 0

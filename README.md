@@ -95,7 +95,8 @@ mutants equal to the RTL (all three outside CI).
 `build/coyote_txs/views`: the GDS with the SRAMs as empty cells, the LEF
 abstract, Liberty views of the `func` mode at SS, TT and FF and of the `shift`
 mode at SS and FF, the netlist without physical cells, the SPEF for the
-maximum and minimum RC corners, the SDC of each mode and the pin order. It
+maximum and minimum RC corners, the SDC of each mode as signed off and as the
+timer resolved it on the layout at SS and FF, and the pin order. It
 then reads the abstract, each Liberty view and the netlist back into the
 timer, prints their pins, arcs and worst slacks, and fails on any view that it
 can't read. `make view-faults` shows the read-back failing on broken views.
