@@ -725,11 +725,11 @@ gate as a register enable, and it fails, as it must, on the three patches in
    * - Completion check beside an enable or disable update dropped
        (eligibility array ``arrival_accept``)
      - proof in two steps
-     - ``eligibility_arrival_beside_control``: the context pipeline never
-       passes a completion while an enable or disable is in P3, and with such
-       completions masked the mutated array equals the original. The link
-       between the steps, that a held completion is not valid at the
-       pipeline's output, is read from the event ingress RTL, not proved.
+     - ``eligibility_arrival_beside_control``: in the whole block, no
+       completion reaches the array's inputs beside an enable or disable
+       update, and with such completions masked the mutated array equals the
+       original. The first step cuts out the array, the arbiter, the doorbell
+       FIFO and the SRAMs, so that their outputs are free in every cycle.
    * - Reset term of the descriptor output register's clock gate removed
      - proof of the defined outputs
      - ``descriptor_output_gate_without_reset``: outputs equal with

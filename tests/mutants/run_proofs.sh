@@ -9,8 +9,10 @@ limit_s=${PROOF_SECONDS:-1800}
 here=tests/mutants
 
 # Patch, and the proofs that answer it: "equal TOP [EXTRA]" compares the top's outputs in the
-# mutated and the original RTL, and "holds TOP EXTRA SIGNAL" shows that SIGNAL never rises in the
-# mutated RTL. EXTRA is a file of this folder read with the RTL. The fault patches change outputs, and each must give FAIL and exit 1
+# mutated and the original RTL, and "holds TOP EXTRA SIGNAL [BOX]" shows that SIGNAL never rises in
+# the mutated RTL. EXTRA is a file of this folder read with the RTL. BOX names modules, joined by
+# commas, that are read as boxes and then cut out, so that their outputs are free in every cycle
+# and the proof covers more than the block can do. The fault patches change outputs, and each must give FAIL and exit 1
 # when named after the build folder (tests/mutants/run_proofs.sh DIR faults/NAME.patch):
 # arbiter_pace_four_cycles differs from the original a few cycles after the zero state,
 # pipe_hold_without_p3 lets a completion pass beside a QP control update in P3, and
@@ -18,10 +20,10 @@ here=tests/mutants
 declare -A steps=(
   [eligibility_group_write_open.patch]="equal txs_eligibility"
   [arbiter_done_match_without_valid.patch]="equal txs_arbiter"
-  [eligibility_arrival_beside_control.patch]="holds txs_context_pipe pipe_control_hold.sv u_control_hold.unheld;equal eligibility_in_pipeline eligibility_in_pipeline.sv"
+  [eligibility_arrival_beside_control.patch]="holds coyote_txs arrival_beside_control.sv u_arrival_check.passed txs_doorbell_fifo,fakeram_256x64,txs_eligibility,txs_arbiter;equal eligibility_in_pipeline eligibility_in_pipeline.sv"
   [descriptor_output_gate_without_reset.patch]="equal descriptor_fifo_defined_outputs descriptor_fifo_defined_outputs.sv"
   [faults/arbiter_pace_four_cycles.patch]="equal txs_arbiter"
-  [faults/pipe_hold_without_p3.patch]="holds txs_context_pipe pipe_control_hold.sv u_control_hold.unheld"
+  [faults/pipe_hold_without_p3.patch]="holds coyote_txs arrival_beside_control.sv u_arrival_check.passed txs_doorbell_fifo,fakeram_256x64,txs_eligibility,txs_arbiter"
   [faults/descriptor_output_from_store.patch]="equal descriptor_fifo_defined_outputs descriptor_fifo_defined_outputs.sv"
 )
 patches=("$@")
@@ -46,12 +48,13 @@ EOF
 
 # Read one copy of the RTL, flatten it and put its gated registers behind enables
 read_side() {
-  local dir=$1 side=$2 top=$3 extra=$4
-  local files=""
+  local dir=$1 side=$2 top=$3 extra=$4 boxes=${5:-}
+  local files="" options=""
   for f in $rtl_files; do files="$files $dir/$side/$f"; done
+  for module in ${boxes//,/ }; do options="$options --blackboxed-module $module"; done
   cat > "$dir/$side.ys" <<EOF
 read_verilog -sv $build/gate_box.v
-read_slang --top $top --ignore-assertions --ignore-timing $files $extra
+read_slang --top $top --ignore-assertions --ignore-timing$options $files $extra
 hierarchy -top $top
 proc
 flatten
@@ -118,7 +121,7 @@ for patch in "${patches[@]}"; do
   step_number=0
   IFS=';' read -ra step_list <<< "${steps[$patch]}"
   for step in "${step_list[@]}"; do
-    read -r kind top extra signal <<< "$step"
+    read -r kind top extra signal boxes <<< "$step"
     step_number=$((step_number + 1))
     dir=$build/$name/$step_number
     rm -rf "$dir" && mkdir -p "$dir"
@@ -154,7 +157,7 @@ EOF
       label="outputs equal"
     else
       echo "  $signal never rises in the mutated $top"
-      if ! read_side "$dir" gate "$top" "$extra_file"; then
+      if ! read_side "$dir" gate "$top" "$extra_file" "$boxes"; then
         echo "  the RTL could not be read, see $dir/gate.log"
         verdict=FAIL
         break
@@ -165,6 +168,10 @@ hierarchy -top gate
 delete -output w:*
 expose w:$signal
 EOF
+      for module in ${boxes//,/ }; do
+        echo "delete t:$module" >> "$dir/miter.ys"
+      done
+      echo "setundef -undriven -expose" >> "$dir/miter.ys"
       label="$signal low"
     fi
     if ! write_aiger_of "$dir" "$dir/miter.ys"; then
