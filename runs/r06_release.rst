@@ -1,7 +1,7 @@
 r06 Release 1.0
 ===============
 
-The release run of Coyote-TXS 1.0, commit 98f06a6: two fresh clones of that
+The first release run of Coyote-TXS 1.0, commit 98f06a6: two fresh clones of that
 commit, one for ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` and one
 for CI (``.ci/run``, with HOME unset). ``make signoff`` built the layout from
 nothing, ran the whole sign-off with the release bars, built and read back
@@ -81,3 +81,7 @@ The layout stages ran at 4 threads, and the peak memory of a stage was
 Not judged here: figures on paths through the SRAMs, the power and the drop
 rest on the SRAMs' typical-only view with a 10% derate and 3 mW assumed for
 each, so they are estimates.
+
+CI passed on this clone but failed when the release landed, on a race between
+CI's parallel steps that this clone had met without failing. Run r07 gives
+the cause and the fix, and the release cut again.

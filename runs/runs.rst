@@ -71,3 +71,12 @@ otherwise. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 15,983 um2
+   * - r07
+     - a02b2a3
+     - release sign-off
+     - +80.8 ps
+     - 0
+     - +12.3 ps at FF
+     - 0
+     - 0
+     - 15,983 um2

@@ -42,7 +42,7 @@ stands in the pending list.
 | Static IR drop at 3 mW per SRAM | at most 3% per rail | 1.45% (10.2 mV) on VDD, 0.86% on VSS, fed at the chip's Pad-strap crossings | r05, 2ecec0b | met, estimate (typical-only SRAM view) |
 | No 256x128 SRAM in any netlist | none | none in 66 netlists | r05 own checks, 2ecec0b | met |
 | Scan chains and reset | every chain shifts, no unknown control output | 8 of 8 chains, none unknown | r05 own checks, 2ecec0b | met |
-| Hand-off views | every view reads back | 8 views and 14 files | r05 own checks, 2ecec0b | met |
+| Hand-off views | every view reads back | 8 views and 18 files, no abstract pin under an obstruction | r07 own checks, a02b2a3 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r05, 2ecec0b | closed |
 
 Figures on paths through the SRAMs, the power and the drop rest on the SRAMs'
@@ -58,11 +58,18 @@ the chip's to analyse.
 
 ## Release
 
-This README describes release 1.0, commit 98f06a6. On fresh clones of that
-commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt the layout, gave
-SIGNOFF PASS with the release bars and passed the project's own checks and
-the views' read-back in 71 minutes, and CI passed with 7 of 7 steps in 553 s
-(run r06). Later commits add only run records and documents.
+This README describes release 1.0, commit a02b2a3 (tag `v1.0`). On fresh
+clones of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt the
+layout to the final DEF of run r05, gave SIGNOFF PASS with the release bars
+and passed the project's own checks and the views' read-back in 70 minutes,
+and CI passed with 7 of 7 steps in 567 s (run r07). Later commits change
+only run records, documents and the mutant proofs, which neither CI nor `make
+signoff` runs.
+
+Release 1.0 was first cut at commit 98f06a6 (run r06), whose CI failed on
+landing: CI's parallel steps raced on the stage signatures and one of them
+resynthesized under the equivalence check. Run r07 records the cause, the fix
+and two fixes to the hand-off views that came with the new cut.
 
 ## Test
 
@@ -76,9 +83,9 @@ and scan check with its fault runs, the check for 256x128 SRAMs in every
 netlist, the equivalence proof of the placed netlist against the RTL, and an
 early sign-off run on the placed DEF. Each step logs into `build/ci`, and the
 run ends with a line `N passed, N failed`. The last CI run, on a fresh clone
-of the release commit 98f06a6, passed 7 of 7 steps in 553 s (run r06). Before
+of the release commit a02b2a3, passed 7 of 7 steps in 567 s (run r07). Before
 the steps ran side by side, CI took about 35 minutes on this machine, and 874 s
-on the CI machine of the last landing.
+on the CI machine of the last landing that passed.
 
 `make` builds the layout to GDS. `make signoff` rebuilds it and runs the whole
 sign-off (with `SIGNOFF_FLAGS=--record` it rewrites `runs/signoff.csv`, with
