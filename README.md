@@ -58,7 +58,7 @@ the chip's to analyse.
 
 ## Release
 
-This README describes release 1.0, commit a02b2a3 (tag `v1.0`). On fresh
+This README describes release 1.0, commit a02b2a3. On fresh
 clones of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt the
 layout to the final DEF of run r05, gave SIGNOFF PASS with the release bars
 and passed the project's own checks and the views' read-back in 70 minutes,
