@@ -35,15 +35,15 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=core_reset",
-      "+test=doorbell_reset",
+      "+test=core_reset +then=idle_latency",
+      "+test=doorbell_reset +then=doorbell_alone,completion_alone",
       "+test=backpressure",
-      "+test=ordering",
-      "+test=wrap",
-      "+test=r2t",
+      "+test=ordering +then=credit_merge,doorbell_merge,completion_beside_update",
+      "+test=wrap +then=large_sq_wrap",
+      "+test=r2t +then=next_burst_window",
       "+test=config",
-      "+test=class_weights",
-      "+test=qp_reuse",
+      "+test=class_weights +then=zero_credit_rate",
+      "+test=qp_reuse +then=doorbell_beside_enable",
       "+test=random +seed=7"
     ]
   },
