@@ -34,7 +34,7 @@ DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_
 # Price of SLVT's leakage in synthesis, which holds its share of cells down
 SLVT_PRICE := 0.04
 
-export DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT GATESIM_CMD
+export DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT GATESIM_CMD SIM_RUN
 export SYNTH_SDC = $(SDC_FILE)
 export SYNTH_DIR = $(BUILD_DIR)
 
@@ -65,7 +65,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture ir-map hold-classes power-split liberty-compare release-proofs extra-bench mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture ir-map hold-classes power-split liberty-compare release-proofs extra-bench bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -327,6 +327,10 @@ extra-bench:
 			{ tail -20 $(BUILD_DIR)/extra_bench/$$name.log; echo "make: extra bench $$name failed"; exit 1; }; \
 	done
 
+# Show each directed queue-state run of the bench failing on its planted RTL fault
+bench-faults:
+	tests/run_bench_faults.sh $(BUILD_DIR)/bench_faults
+
 # Function checks of the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
@@ -354,8 +358,8 @@ signoff:
 # run side by side in three chains. Each step writes its own log, and every step runs even after
 # another fails. A step whose placement failed is counted as failed, not run.
 CI_DIR = build/ci
-CI_CHAINS := "check-floorplan check-netlists check-faults" "equiv" "early"
-CI_STEP_COUNT := 7
+CI_CHAINS := "check-floorplan check-netlists check-faults" "equiv bench-faults" "early"
+CI_STEP_COUNT := 8
 SIGNOFF_JOBS ?= 6
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
