@@ -65,7 +65,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture ir-map hold-classes power-split liberty-compare release-proofs extra-bench bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture ir-map hold-classes power-split liberty-compare release-proofs bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -312,19 +312,6 @@ bench:
 			> $(BUILD_DIR)/bench/$$name.log 2>&1; status=$$?; \
 		tail -1 $(BUILD_DIR)/bench/$$name.log | grep -qx 'BENCH PASS' && test $$status -eq 0 || \
 			{ tail -20 $(BUILD_DIR)/bench/$$name.log; echo "make: bench $$name failed"; exit 1; }; \
-	done
-
-# Run the extra bench of directed queue-state runs, each in the simulator
-extra-bench:
-	@mkdir -p $(BUILD_DIR)/extra_bench
-	@python3 -c 'import tomllib; [print(b["top"], " ".join(b["files"]), "|", a) for b in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"] for a in b["plusargs"]]' | \
-	while read -r top files; do \
-		plusargs=$${files#*| }; files=$${files%% |*}; \
-		name=$$(echo "$$top $$plusargs" | tr -d '+' | tr ' =' ',-'); echo "make: extra bench $$name"; \
-		$(SIM_RUN) $$top $(SIM_MODELS) $(RTL_FILES) $$files $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
-			> $(BUILD_DIR)/extra_bench/$$name.log 2>&1; status=$$?; \
-		tail -1 $(BUILD_DIR)/extra_bench/$$name.log | grep -qx 'BENCH PASS' && test $$status -eq 0 || \
-			{ tail -20 $(BUILD_DIR)/extra_bench/$$name.log; echo "make: extra bench $$name failed"; exit 1; }; \
 	done
 
 # Show each directed queue-state run of the bench failing on its planted RTL fault

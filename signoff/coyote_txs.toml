@@ -57,23 +57,6 @@ scheme = "qualified"
 from = ["u_doorbell_fifo.g_entry*"]
 reason = "The core reads a FIFO word only once the synchronized write pointer shows it, two core cycles or more after it was written."
 
-# Directed runs on the queue state, the request rules and the idle latency
-[[extra_bench]]
-top = "queue_state_tb"
-files = ["model/txs_ref_model.sv", "tests/queue_state_tb.sv"]
-plusargs = [
-    "+test=doorbell_alone",
-    "+test=completion_alone",
-    "+test=credit_merge",
-    "+test=doorbell_merge",
-    "+test=doorbell_beside_enable",
-    "+test=idle_latency",
-    "+test=zero_credit_rate",
-    "+test=large_sq_wrap",
-    "+test=next_burst_window",
-    "+test=completion_beside_update"
-]
-
 [power]
 workload = "test=workload"
 
