@@ -15,16 +15,18 @@ here=tests/mutants
 # and the proof covers more than the block can do. The fault patches change outputs, and each must give FAIL and exit 1
 # when named after the build folder (tests/mutants/run_proofs.sh DIR faults/NAME.patch):
 # arbiter_pace_four_cycles differs from the original a few cycles after the zero state,
-# pipe_hold_without_p3 lets a completion pass beside a QP control update in P3, and
-# descriptor_output_from_store gives a wrong descriptor while desc_valid is high.
+# pipe_hold_without_p3 lets a completion pass beside a QP control update in P3,
+# tail_kept_on_enable leaves the tail of QP 52 uncleared when its enable meets a doorbell of
+# another QP, and descriptor_output_from_store gives a wrong descriptor while desc_valid is high.
 declare -A steps=(
   [arbiter_done_match_without_valid.patch]="equal txs_arbiter"
   [arbiter_resolve_gate_always_open.patch]="equal txs_arbiter"
-  [eligibility_tail_beside_disable.patch]="equal txs_eligibility"
+  [eligibility_tail_beside_disable.patch]="holds coyote_txs update_out_of_turn.sv u_update_check.seen txs_doorbell_fifo,fakeram_256x64,txs_eligibility,txs_arbiter;equal eligibility_in_turn eligibility_in_turn.sv"
   [eligibility_arrival_beside_control.patch]="holds coyote_txs arrival_beside_control.sv u_arrival_check.passed txs_doorbell_fifo,fakeram_256x64,txs_eligibility,txs_arbiter;equal eligibility_in_pipeline eligibility_in_pipeline.sv"
   [descriptor_output_gate_without_reset.patch]="equal descriptor_fifo_defined_outputs descriptor_fifo_defined_outputs.sv"
   [faults/arbiter_pace_four_cycles.patch]="equal txs_arbiter"
   [faults/pipe_hold_without_p3.patch]="holds coyote_txs arrival_beside_control.sv u_arrival_check.passed txs_doorbell_fifo,fakeram_256x64,txs_eligibility,txs_arbiter"
+  [faults/tail_kept_on_enable.patch]="holds coyote_txs update_out_of_turn.sv u_update_check.seen txs_doorbell_fifo,fakeram_256x64,txs_eligibility,txs_arbiter;equal eligibility_in_turn eligibility_in_turn.sv"
   [faults/descriptor_output_from_store.patch]="equal descriptor_fifo_defined_outputs descriptor_fifo_defined_outputs.sv"
 )
 patches=("$@")
