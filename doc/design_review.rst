@@ -379,7 +379,7 @@ way before its RTL was written.
      - serious
      - The command request is formed from the held fields (window, head not
        equal to tail, credit not zero), not stored.
-     - ``doorbell_alone``, ``completion_alone``
+     - ``doorbell_alone``, ``completion_alone``, after ``doorbell_reset``
    * - 1.1-2
      - In one cycle a build takes a capsule for QP 3 while a held completion
        for QP 9 applies, and one credit bus cannot carry both. A doorbell for
@@ -387,7 +387,8 @@ way before its RTL was written.
      - serious
      - The credit keeps a select per QP between the completion and the
        update, and the tail's clear on enable stays a term per QP.
-     - ``credit_merge``, ``doorbell_merge``, ``doorbell_beside_enable``
+     - ``credit_merge`` and ``doorbell_merge`` after ``ordering``,
+       ``doorbell_beside_enable`` after ``qp_reuse``
    * - 1.1-3
      - About 1,024 field gates on the free-running clock would take more
        clock power than the whole gated array costs in release 1.0.
@@ -421,8 +422,8 @@ way before its RTL was written.
      - The sample gate is decided from the arbiter's own inputs, an RTL
        assertion holds the sample to the masked requests of the cycle before,
        and the arbiter is proved equal to release 1.0's.
-     - the assertion in every bench run, ``idle_latency`` (descriptor at edge
-       12), ``make release-proofs``
+     - the assertion in every bench run, ``idle_latency`` after
+       ``core_reset`` (descriptor at edge 12), ``make release-proofs``
    * - 1.1-7
      - The hold buffers were named as a lever, but they come from the 12 ps
        hold repair on scan hops and at the SRAM inputs, both kept, and the
@@ -432,5 +433,8 @@ way before its RTL was written.
        count as the array's cost.
      - hold buffers before and after, run r09
 
-The runs named in the last column are those of ``txs_tb`` and, for 1.1-1,
-1.1-2 and 1.1-6, of the extra bench ``queue_state_tb``.
+The runs named in the last column are runs of the main bench ``txs_tb``.
+Those for 1.1-1, 1.1-2 and 1.1-6 start after another run of the bench, as
+``design.json`` lists them (Coyote-TXS specification, section Testbench), and
+each is seen to fail on a planted fault of its case in ``make bench-faults``.
+They passed in the bench check of run r13.

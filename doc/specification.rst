@@ -774,60 +774,87 @@ The two figures are held by the goals ``bench_cycles_per_descriptor`` (from
 the workload run) and ``bench_max_event_to_eligible_cycles`` (the maximum over
 the runs that print it) in the specification's limits.
 
-The extra bench ``queue_state_tb`` (``tests/queue_state_tb.sv``) holds directed
-runs on cases that the review of release 1.1 and the mutant check found. It
-drives the ports alone, checks every descriptor against the reference model,
-and is listed in the sign-off configuration, where it counts in the coverage
-and mutant checks while work goes on, though not at a release.
+Ten more runs are directed at cases that the review of release 1.1 and the
+mutant check found. Each starts alone with ``+test=NAME``, or after another
+run with ``+then=NAME,...``, which resets both domains before each run that it
+names, on a cycle where the two clocks stand as at power-up. ``design.json``
+starts them this second way, behind the runs named below, so the bench keeps
+its twelve entries. Each checks every descriptor against the reference model,
+and some add assertions of their own on the trace, rate or read-back.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 24 20 56
 
    * - Run
+     - After
      - Covers
+   * - ``idle_latency``
+     - ``core_reset``
+     - on an idle block, an event's trace at edge 5 and its descriptor at
+       edge 12 (Coyote-TXS interface, section Eligibility trace)
    * - ``doorbell_alone``
+     - ``doorbell_reset``
      - a doorbell alone sends a capsule on a QP with credit and an open
        window, on QPs in several groups
    * - ``completion_alone``
+     - ``doorbell_reset``
      - a completion alone that lifts the credit from 0 sends a capsule
    * - ``credit_merge``
+     - ``ordering``
      - a held completion for one QP meets another QP's capsule build, swept
        over 16 offsets, with both credits read back
    * - ``doorbell_merge``
+     - ``ordering``
      - a doorbell for one QP meets another QP's build, swept over 24 steps
-   * - ``doorbell_beside_enable``
-     - a doorbell for QP 4 meets the enable of QP 200, swept over 24 steps
-   * - ``idle_latency``
-     - on an idle block, an event's trace at edge 5 and its descriptor at
-       edge 12 (Coyote-TXS interface, section Eligibility trace)
-   * - ``zero_credit_rate``
-     - one QP streams at one descriptor in four cycles while every other QP
-       has commands posted and no credit, and none of them requests
+   * - ``completion_beside_update``
+     - ``ordering``
+     - an ACK opens a QP's window while a completion of 0 or 1 for the same
+       QP applies, at credit 0 and 2 and eight offsets, with the ACK's trace
+       checked each time
    * - ``large_sq_wrap``
+     - ``wrap``
      - SQs of 2,052 slots on one QP of every other group, with the head past
        2047 and wrapping
    * - ``next_burst_window``
+     - ``r2t``
      - the window covers the next R2T burst's first PDU exactly or by one
        byte less when a build ends a burst, alone and beside a capsule stream
+   * - ``zero_credit_rate``
+     - ``class_weights``
+     - one QP streams at one descriptor in four cycles while every other QP
+       has commands posted and no credit, and none of them requests
+   * - ``doorbell_beside_enable``
+     - ``qp_reuse``
+     - a doorbell for QP 4 meets the enable of QP 200, swept over 24 steps
+
+``tests/run_bench_faults.sh`` (``make bench-faults``, and in CI) plants one RTL
+fault for each of these runs, each in its own copy of the RTL, and fails
+unless the run fails on its fault and passes without it.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic, from each expression's own text, so release 1.1's RTL
-changes gave a new draw. On it the main bench catches 25 of the 30 and 17 of
-the 20 (bars 26 and 14), and the command proved one more mutant equal to the
-RTL and set one aside. Each survivor is answered by a test in the extra bench
-``queue_state_tb`` or by an equivalence proof of the mutated RTL against the
-original, never by a change to the design. ``tests/mutants/run_proofs.sh``
-(``make mutant-proofs``) applies each mutation as a patch to a copy of the RTL
-and proves the mutated module's outputs equal to the original's over every
-input sequence from the zero state, by induction, reading each clock gate as
-a register enable. It fails, as it must, on the three patches in
-``tests/mutants/faults``.
+changes gave a new draw. On it release 1.0's bench caught 25 of the 30 and 17
+of the 20 (bars 26 and 14, run r11). With the ten directed runs (section
+Testbench) the main bench alone catches 28 of the 30 and 18 of the 20 (run
+r13); the command proved one more mutant equal to the RTL and set one aside.
+Each survivor is answered by a test of the main bench or by an equivalence
+proof of the mutated RTL against the original, never by a change to the
+design. ``tests/mutants/run_proofs.sh`` (``make mutant-proofs``) applies each
+mutation as a patch to a copy of the RTL and proves the mutated module's
+outputs equal to the original's over every input sequence from the zero
+state, by induction, reading each clock gate as a register enable. Where the
+mutated module alone differs, a first step proves that the block never drives
+the module's inputs into the case that shows it, with the other units and the
+SRAMs cut out so that their outputs are free in every cycle, and the second
+proves the module equal with that case masked. The script fails, as it must,
+on the four patches in ``tests/mutants/faults``. The times below are those
+of ``make mutant-proofs`` in run r13.
 
-.. list-table:: Survivors of the mutant check in run r10
+.. list-table:: Survivors of release 1.1's draw
    :header-rows: 1
    :widths: 8 36 14 42
 
@@ -837,48 +864,62 @@ a register enable. It fails, as it must, on the three patches in
      - Evidence
    * - 17
      - QP 54's command request sees its credit as never zero
-     - test
-     - ``zero_credit_rate``: QP 54 requests with no credit and the streaming
-       QP falls to 295 of 480 capsules.
+     - test (main bench)
+     - ``zero_credit_rate``: QP 54 requests with no credit; caught in run
+       r13.
    * - 20
      - a group-resolve gate of the arbiter open in every cycle
      - proof
      - ``arbiter_resolve_gate_always_open``, every resolve gate open: outputs
-       equal (15 s).
+       equal (13 s).
    * - 22
      - the first in-flight entry matched without its valid bit
      - proof
-     - ``arbiter_done_match_without_valid``: outputs equal (21 s).
+     - ``arbiter_done_match_without_valid``: outputs equal (16 s).
    * - 28
      - bit 11 of QP 105's SQ head stuck at 0
-     - test
+     - test (main bench)
      - ``large_sq_wrap``: QP 105's capsule carries command 0 where 2048 is
-       due.
+       due; caught in run r13.
    * - 29
      - one bit of the carry-save compare that checks the window for the
        next R2T burst
-     - test
+     - test (main bench)
      - ``next_burst_window``: null builds beside a capsule stream lower its
-       rate.
+       rate; caught in run r13.
    * - 94 (control)
      - the completion check beside an enable or disable update dropped
      - proof in two steps
      - ``eligibility_arrival_beside_control``: in the whole block no
        completion reaches the array beside an enable or disable update (with
-       the array, the arbiter, the doorbell FIFO and the SRAMs cut out, 105
+       the array, the arbiter, the doorbell FIFO and the SRAMs cut out, 75
        s), and with such completions masked the mutated array equals the
-       original (32 s).
+       original (19 s).
    * - 101 (control)
      - the credit term of a held completion's not-zero test inverted
-     - test
+     - test (main bench)
      - ``completion_beside_update``: a completion of count 0 beside an ACK's
-       update of its QP gives a wrong trace.
+       update of its QP gives a wrong trace; caught in run r13.
    * - 105 (control)
      - a doorbell loads the tail of a QP that is disabled in the same cycle
-     - none
-     - The tail of a disabled QP is masked by every reader and cleared by the
-       next enable, so no port can show it. The proof
-       ``eligibility_tail_beside_disable`` gave no answer within 30 minutes.
+     - proof in two steps
+     - ``eligibility_tail_beside_disable``. The array alone does differ: if
+       an update that disables a QP meets a doorbell for it, and the next
+       update of that QP arrives without its P2 read in the cycle before, it
+       still sees the QP enabled and can open a command request on the
+       stale tail. Step 1: in the whole block no update follows another
+       directly, and each follows the P2 read of its own QP by one cycle
+       (with the array, the arbiter, the doorbell FIFO and the SRAMs cut
+       out, 73 s). Step 2: with any other update masked, and each QP's tail
+       brought out where its enable, its command window or the next update
+       can read it, the mutated array equals the original (1,046 s).
+
+Four survivors were caught by the extra bench before its runs moved into the
+main bench, and are now caught by the main bench alone: 17, 28, 29 and 101.
+Release 1.1's first record answered survivor 105 as a tail masked by every
+reader, with a proof on the array alone that gave no answer in 30 minutes.
+That reasoning missed the out-of-turn update above, which the array's ports
+allow and only the block's pipeline rules out; the two steps replace it.
 
 The descriptor output gate's mutant of release 1.0 (its reset term removed)
 is no longer drawn, and its proof ``descriptor_output_gate_without_reset``
@@ -887,9 +928,8 @@ still passes.
 The command's own proof of a survivor runs on the whole block and stops after
 20 s of processor time, which decides neither survivor 20 nor 22 on this block
 of 20,000 registers. The project's proofs of the same mutations, on the
-arbiter alone, take 15 and 21 s. The extra bench counts in the mutant check
-while work goes on but not at a release, where the main bench alone must meet
-the bars.
+arbiter alone, take 13 and 16 s. With 28 of 30 caught the bar of 26 is met
+without them.
 
 The proofs start from every register at 0 with every input free in every
 cycle, resets included, so they cover each state reached through a reset but
@@ -954,9 +994,9 @@ Sign-off
 
 The block is signed off by the installed ``signoff`` command with the
 configuration in ``signoff/``, which includes the specification's limits. On
-each landing, CI runs the bench checks, the flow through global placement with
-the early constraint check, and an equivalence check of that netlist against
-the RTL. ``make signoff`` rebuilds the block from a clean checkout to GDS and
+each landing, CI runs the bench checks, the bench's planted-fault runs, the
+flow through global placement with the early constraint check, and an
+equivalence check of that netlist against the RTL. ``make signoff`` rebuilds the block from a clean checkout to GDS and
 runs the whole command and the project's own checks. The block is signed off
 when one such run gives ``SIGNOFF PASS`` and those checks pass. Until then each
 miss stands in ``signoff/pending`` with its figure.
@@ -991,9 +1031,9 @@ The project's own checks cover what the command does not measure.
    * - abstract comparison
      - the abstract's size, origin and pins equal release 1.0's, in ``make
        views``
-   * - extra bench
-     - the directed runs of ``queue_state_tb`` on the queue state and the
-       idle latency (``make extra-bench``)
+   * - bench faults
+     - each directed queue-state run of the bench fails on its planted RTL
+       fault (section Testbench), ``make bench-faults``, in CI
 
 Measured results
 ----------------
