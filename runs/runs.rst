@@ -125,3 +125,12 @@ otherwise. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 14,923 um2
+   * - r13
+     - f03b23d
+     - release sign-off
+     - +86.9 ps
+     - 0
+     - +12.0 ps at FF
+     - 0
+     - 0
+     - 14,923 um2
