@@ -24,15 +24,14 @@ utilization.
 
 ## Targets and measured results
 
-Release 1.1 is signed off: the whole sign-off run r12 on the layout of
-commit da0bd22 ended in SIGNOFF PASS, and the project's own checks passed on
-the same build (run r11). It is not signed off at the release bars. With
-`--release` (run r11) every check passed except the mutant check, because at
-a release only the main bench counts, and the main bench, which is locked,
-catches 25 of the 30 mutants that the new RTL draws, one short of 26. Nothing
+Release 1.1 is signed off at the release bars: on a fresh clone of commit
+f03b23d, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS and the
+project's own checks passed on the same build (run r13). At a release only
+the main bench counts in the mutant check, and with its ten directed runs it
+catches 28 of the 30 mutants and 18 of the 20 in control logic. Nothing
 stands in the pending list.
 
-Runs r10, r11 and r12 made the same final layout, byte for byte, with the same
+Runs r10 to r13 made the same final layout, byte for byte, with the same
 sign-off figures, and the table names the run that made each figure first.
 
 | Target | Specification | Measured | Run, commit | Status |
@@ -46,8 +45,8 @@ sign-off figures, and the table names the run that made each figure first.
 | Standard-cell power on the workload at TT | at least 10% below release 1.0's 7.35 mW | 5.62 mW, 23.6% below (total 48.3 mW) | r10, e372631 | met, estimate (typical-only SRAM view) |
 | Throughput | at most 4.0 cycles per descriptor | 4.00 (`workload` run) | r10, e372631 | met in RTL simulation |
 | Event-to-eligible latency | at most 6 cycles | 6 (`latency` run) | r10, e372631 | met in RTL simulation |
-| Testbench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 100% and 100% by the main bench | r10, e372631 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 and 17 of 20 by the main bench alone; 28 of 30 and 18 of 20 with the extra bench | r11 and r12, da0bd22 | met with the extra bench, missed at the release bars (below) |
+| Testbench and coverage | every run passes within 40 s, 90% lines and branches | 12 of 12 entries (22 runs, the ten directed ones chained behind others) in 32.5 s of simulation at the release run (26.4 s in the function checks), 100% of 641 lines and 100% of 252 branches by the main bench | r13, f03b23d | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 by the main bench alone, at the release bars | r13, f03b23d | met |
 | Function against release 1.0 | changed units proved equal at their ports | arbiter (17 s) and eligibility array (2,271 s) equal to release 1.0's | release proofs, a34efbb | met |
 | Size | 100,000 cells planned | 74,380 cells at synthesis, 88,825 placed after routing | r10, e372631 | met |
 | SLVT share | at most 28% of cells | 1.1% (988 of 88,825 cells) | r11 own checks, da0bd22 | met |
@@ -57,7 +56,7 @@ sign-off figures, and the table names the run that made each figure first.
 | No 256x128 SRAM in any netlist | none | none in 36 netlists of a fresh build (11 named up to the views, 25 extra) | r11 own checks, da0bd22 | met |
 | Scan chains and reset | every chain shifts, no unknown control output | 8 of 8 chains shift, none unknown | r11 own checks, da0bd22 | met |
 | Hand-off views | every view reads back, abstract equal to release 1.0's | 8 views and 18 files read back, abstract's size, origin and 489 pins equal to release 1.0's | r11 own checks, da0bd22 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; with `--release`, SIGNOFF FAIL on the mutant check alone (28 checks passed) | r12 and r11, da0bd22 | closed without the release bars, open at them |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS with `--release`, 29 checks passed | r13, f03b23d | closed |
 
 Figures on paths through the SRAMs, the power and the drop rest on the SRAMs'
 typical-only view with a 10% derate and 3 mW assumed for each, so they are
@@ -65,20 +64,16 @@ estimates. The records of each run are in [runs/](runs/runs.rst).
 
 Open items:
 
-- The mutant bar at a release. Two of the five survivors of the main bench
-  (a resolve gate opened in every cycle, and the in-flight match without its
-  valid bit) change no output. The project's proofs decide both on the
-  arbiter in 15 and 21 s, but the sign-off command's own proof of a survivor
-  runs on the whole block and stops after 20 s of processor time, so it keeps
-  them as survivors instead of drawing others. The other three change outputs
-  that no run of the locked main bench reaches (a QP with no credit and
-  posted commands, an SQ head past 2047, and a window one byte short of the
-  next R2T burst), and the extra bench's directed runs catch each of them.
-  The design and the draw were not changed for them. Coyote-TXS
-  specification, section Surviving mutants, lists every survivor.
-- A control survivor, a doorbell loading the tail of a QP that is disabled in
-  the same cycle, changes nothing that a port shows, and its proof gave no
-  answer within 30 minutes, so `make mutant-proofs` fails on it.
+- The sign-off command's own proof of a surviving mutant runs on the whole
+  block and stops after 20 s of processor time, so it leaves survivors 20 and
+  22, which change no output, as survivors. The project's proofs decide both
+  on the arbiter in 13 and 16 s (run r13). With 28 of 30 caught this binds nothing.
+- The main bench's simulation time, 32.5 s at the release run beside CI and
+  26.4 s alone (run r13), leaves 7.5 s of the sign-off command's 40 s on a
+  loaded machine.
+- The second step of the proof of control survivor 105 took 1,046 s of its
+  1,800 s limit in run r13, so a slower machine could time it out, and `make
+  mutant-proofs` then fails.
 - The sign-off reads hold at FF as +12.0 ps (11.99 ps), where the flow repairs
   to 12 ps in its own timing and reads +12.3 ps.
 - Left to the chip, as in release 1.0: the power-up reset needs both resets
@@ -88,7 +83,7 @@ Open items:
 
 ## Releases
 
-Release 1.1 is commit da0bd22. It is a drop-in replacement of release 1.0:
+Release 1.1 is commit f03b23d. It is a drop-in replacement of release 1.0:
 nothing at the pins changed, and `make views` fails if the abstract's size,
 origin or any pin differs from release 1.0's. What changed:
 
@@ -103,21 +98,32 @@ origin or any pin differs from release 1.0's. What changed:
   (runs r08 to r10), and the netlist from 89,271 to 74,380 cells.
 - The integration notes give the new clock insertion delays and the port
   timing of the new Liberty views against release 1.0's.
+- The main bench has ten more directed runs on the queue state, the request
+  rules and the idle latency, which reach the new mutant draw. Against
+  release 1.0's bench, `git diff a02b2a3 -- tb/txs_tb.sv` adds lines and
+  changes only the dispatch that starts the new runs; nothing is removed.
+  The extra bench that held these runs first is gone.
 
-On a fresh clone of commit da0bd22, `make signoff SIGNOFF_FLAGS=--release`
-rebuilt the layout and passed every check of the sign-off command but the
-mutant check (SIGNOFF FAIL, 28 checks passed, the record within 2% of
-`runs/signoff.csv`), and passed the views' read-back, the abstract comparison
-and the project's own checks, in 72 minutes (run r11). A whole sign-off without
-the release bars on the same build gave SIGNOFF PASS (run r12), and CI passed
-7 of 7 steps (run r11). Commits after da0bd22 change only documents and run
-records.
+On a fresh clone of commit f03b23d, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt the layout to the final DEF of runs r10 and r11, byte for byte,
+passed every check of the sign-off command (SIGNOFF PASS, 29 checks
+passed, every recorded figure equal to `runs/signoff.csv`), and passed the views'
+read-back, the abstract comparison and the project's own checks, in 52
+minutes (run r13). CI passed 8 of 8 steps on another fresh clone with `HOME`
+unset (run r13). Commits after f03b23d change only documents and run records.
 
-Release 1.0 is commit a02b2a3, whose files equal the locked limits, testbench
-and reference model as they now stand (`signoff lock` passes in a checkout of
-it). To rebuild it, check out that commit in a fresh clone, link `build/` to
-an empty folder and run `make signoff SIGNOFF_FLAGS=--release`, which rebuilt
-it in 70 minutes with SIGNOFF PASS in run r07.
+Release 1.1 was first at commit da0bd22, which is signed off without the
+release bars (run r12) and fails them on the mutant check alone (run r11).
+Its RTL, constraints and layout scripts equal f03b23d's; the two differ in
+the bench, the project's checks and their make targets.
+
+Release 1.0 is commit a02b2a3. The lock now holds the specification's limits
+and the reference model, and no longer the testbench, which has grown since.
+In a checkout of a02b2a3, `signoff lock` compares those two files, which equal
+release 1.0's, and passes. To rebuild it, check out that commit in a fresh
+clone beside this one, link `build/` to an empty folder and run `make signoff
+SIGNOFF_FLAGS=--release`, which rebuilt it in 70 minutes with SIGNOFF PASS in
+run r07, with release 1.0's own bench.
 
 ## Test
 
@@ -128,12 +134,13 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks beside the flow through placement, then, side by side, the floorplan
 and scan check with its fault runs, the check for 256x128 SRAMs in every
-netlist, the equivalence proof of the placed netlist against the RTL, and an
-early sign-off run on the placed DEF. Each step logs into `build/ci`, and the
+netlist, the equivalence proof of the placed netlist against the RTL followed
+by the bench's planted-fault runs, and an early sign-off run on the placed
+DEF. Each step logs into `build/ci`, and the
 run ends with a line `N passed, N failed`. The last CI
-run, on a fresh clone of commit da0bd22 with `HOME` unset, passed 7 of 7
-steps in 657 s beside a release run that shared the machine (run r11); the
-mutant step with the extra bench was the longest.
+run, on a fresh clone of commit f03b23d with `HOME` unset, passed 8 of 8
+steps in 648 s beside a release run that shared the machine (run r13); the
+function step, with the mutant check, was the longest.
 
 `make` builds the layout to GDS. `make signoff` rebuilds it and runs the whole
 sign-off (with `SIGNOFF_FLAGS=--record` it rewrites `runs/signoff.csv`, with
@@ -141,8 +148,9 @@ sign-off (with `SIGNOFF_FLAGS=--record` it rewrites `runs/signoff.csv`, with
 compares the abstract with release 1.0's, and runs the project's own checks
 (floorplan check on the final DEF, netlist search, scan shift and four-state
 reset simulations of the final netlist, and their fault runs). Outside CI,
-`make bench` runs the testbench in the simulator, `make extra-bench` the
-directed runs of the extra bench, `make model` the protocol models, `make
+`make bench` runs the testbench in the simulator, `make bench-faults` the
+bench's directed runs on their planted RTL faults (also in CI), `make model`
+the protocol models, `make
 mutant-proofs` the proofs of the surviving mutants, `make release-proofs` the
 proofs of the changed units against release 1.0, and `make power-split` the
 split of the last sign-off run's power by unit and group.
