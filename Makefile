@@ -6,8 +6,20 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Read a key of design.json, a list as words
-design_key = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
+# Speed grade: coyote_txs is the 800 MHz grade of release 1.1, coyote_txs_1ghz the 1 GHz grade.
+# Each grade has its design description, flow settings, constraints, sign-off configuration and
+# build folder; both share the RTL, the bench and the stage scripts in flow/stages.
+GRADES := coyote_txs coyote_txs_1ghz
+GRADE ?= coyote_txs
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+FLOW_DIR := flow/$(GRADE)
+STAGES := flow/stages
+include $(FLOW_DIR)/grade.mk
+
+# Read a key of the grade's design description, a list as words
+design_key = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
 
 DESIGN_TOP := $(call design_key,["top"])
 RTL_FILES ?= $(call design_key,["files"])
@@ -15,12 +27,12 @@ BENCH_TOP := $(call design_key,["bench"]["top"])
 BENCH_FILES := $(call design_key,["bench"]["files"])
 BENCH_TIMESCALE := $(call design_key,["bench"]["timescale"])
 BENCH_PERIOD_NS := $(call design_key,["clocks"][0]["period_ns"])
-BUILD_DIR := build/$(DESIGN_TOP)
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+BUILD_DIR := build/$(GRADE)
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 THREADS ?= 4
 
-SDC_FILE := constraints/$(DESIGN_TOP)_func.sdc
-SDC_SHIFT := constraints/$(DESIGN_TOP)_shift.sdc
+SDC_FILE := constraints/$(GRADE)_func.sdc
+SDC_SHIFT := constraints/$(GRADE)_shift.sdc
 SIM_MODELS = $(wildcard model/*.v)
 MACROS := $(call design_key,["macros"])
 PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -31,25 +43,21 @@ PYTHON_EXE ?= python3
 # and the platform bars the narrowest cells for pin access.
 DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
-# Price of SLVT's leakage in synthesis, which holds its share of cells down
-SLVT_PRICE := 0.04
-
-export DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT GATESIM_CMD SIM_RUN
+export GRADE FLOW_DIR SIGNOFF_CONFIG DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT \
+	GATESIM_CMD SIM_RUN
 export SYNTH_SDC = $(SDC_FILE)
 export SYNTH_DIR = $(BUILD_DIR)
 
-SYNTH_INPUTS = design.json $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk
-FLOOR_INPUTS = $(BUILD_DIR)/synth.v $(SDC_FILE) flow/setup.tcl flow/scan.tcl \
-	flow/$(DESIGN_TOP)/config.tcl flow/$(DESIGN_TOP)/floorplan.tcl flow/$(DESIGN_TOP)/pdn.tcl \
-	flow/$(DESIGN_TOP)/pins.tcl flow/$(DESIGN_TOP)/pin_order.txt
-PLACE_INPUTS = $(BUILD_DIR)/floorplan.def $(SDC_FILE) flow/setup.tcl flow/scan.tcl \
-	flow/$(DESIGN_TOP)/config.tcl flow/$(DESIGN_TOP)/place.tcl
-ROUTED_SCRIPTS = $(SDC_FILE) $(SDC_SHIFT) flow/setup.tcl flow/$(DESIGN_TOP)/config.tcl \
-	flow/$(DESIGN_TOP)/modes.tcl flow/$(DESIGN_TOP)/report.tcl
-CTS_INPUTS = $(BUILD_DIR)/place.def $(ROUTED_SCRIPTS) flow/$(DESIGN_TOP)/clock.tcl
-ROUTE_INPUTS = $(BUILD_DIR)/cts.def $(ROUTED_SCRIPTS) flow/$(DESIGN_TOP)/route.tcl
-ECO_INPUTS = $(BUILD_DIR)/route.def $(ROUTED_SCRIPTS) flow/$(DESIGN_TOP)/eco.tcl
-FINAL_INPUTS = $(BUILD_DIR)/eco.def $(ROUTED_SCRIPTS) flow/$(DESIGN_TOP)/finish.tcl $(SIGNOFF_CONFIG)
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(FLOW_DIR)/grade.mk
+GRADE_SETTINGS = $(FLOW_DIR)/config.tcl flow/setup.tcl
+FLOOR_INPUTS = $(BUILD_DIR)/synth.v $(SDC_FILE) $(GRADE_SETTINGS) flow/scan.tcl \
+	$(STAGES)/floorplan.tcl $(STAGES)/pdn.tcl $(STAGES)/pins.tcl $(FLOW_DIR)/pin_order.txt
+PLACE_INPUTS = $(BUILD_DIR)/floorplan.def $(SDC_FILE) $(GRADE_SETTINGS) flow/scan.tcl $(STAGES)/place.tcl
+ROUTED_SCRIPTS = $(SDC_FILE) $(SDC_SHIFT) $(GRADE_SETTINGS) $(STAGES)/modes.tcl $(STAGES)/report.tcl
+CTS_INPUTS = $(BUILD_DIR)/place.def $(ROUTED_SCRIPTS) $(STAGES)/clock.tcl
+ROUTE_INPUTS = $(BUILD_DIR)/cts.def $(ROUTED_SCRIPTS) $(STAGES)/route.tcl
+ECO_INPUTS = $(BUILD_DIR)/route.def $(ROUTED_SCRIPTS) $(STAGES)/eco.tcl
+FINAL_INPUTS = $(BUILD_DIR)/eco.def $(ROUTED_SCRIPTS) $(STAGES)/finish.tcl $(SIGNOFF_CONFIG)
 
 # Layouts of the LVT and SLVT cells for the GDS, the macros' left empty
 GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL,$(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_*.lef)) \
@@ -119,27 +127,27 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sig
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.sig
 	@echo "make: floorplan"
-	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
+	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.sig
 	@echo "make: placement"
-	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
+	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sig
 	@echo "make: clock tree"
-	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/clock.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
+	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/clock.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sig
 	@echo "make: routing"
-	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sig
 	@echo "make: ECO on the routed design"
-	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sig
 	@echo "make: final checks, extraction and reports"
-	$(STAGE_TIME) $(PNR_CMD) flow/$(DESIGN_TOP)/finish.tcl 2>&1 | tee $(BUILD_DIR)/final.log
+	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/finish.tcl 2>&1 | tee $(BUILD_DIR)/final.log
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sig
 	@echo "make: GDS"
@@ -161,14 +169,14 @@ VIEWS_CHECK = VIEWS_DIR=$(VIEWS_DIR) VIEW_TIMING='$(VIEW_TIMING)' tclsh flow/che
 views: $(BUILD_DIR)/final.gds
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	@echo "make: abstract, netlist and pins"
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_PART=layout $(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl > $(VIEWS_DIR)/logs/layout.log 2>&1 || \
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_PART=layout $(PNR_CMD) $(STAGES)/views.tcl > $(VIEWS_DIR)/logs/layout.log 2>&1 || \
 		{ tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
 	@grep '^views:' $(VIEWS_DIR)/logs/layout.log
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmax.spef
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmin.spef
 	cp $(SDC_FILE) $(SDC_SHIFT) $(VIEWS_DIR)/
-	cp flow/$(DESIGN_TOP)/pin_order.txt $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
+	cp $(FLOW_DIR)/pin_order.txt $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
 	@for view in $(VIEW_CONSTRAINTS); do \
 		echo "make: resolved constraints, $${view%:*} mode at the $${view#*:} corner"; \
 		log=$(VIEWS_DIR)/logs/$${view/:/_}_constraints.log; \
@@ -181,7 +189,7 @@ views: $(BUILD_DIR)/final.gds
 		echo "make: timing view, $${view%:*} mode at the $${view#*:} corner"; \
 		log=$(VIEWS_DIR)/logs/$${view/:/_}.log; \
 		VIEWS_DIR=$(VIEWS_DIR) VIEW_PART=timing VIEW_MODE=$${view%:*} FLOW_CORNER=$${view#*:} SDC_DRIVERS=0 \
-			$(PNR_CMD) flow/$(DESIGN_TOP)/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			$(PNR_CMD) $(STAGES)/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep '^views:' $$log; \
 	done
 	@echo "make: reading the views back"
@@ -197,7 +205,7 @@ view-faults:
 
 # Checks
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def -j $(THREADS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def -j $(THREADS) --out build/signoff/$(GRADE)_early
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 check-floorplan: place
@@ -222,23 +230,23 @@ check-faults: place
 picture: $(BUILD_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(BUILD_DIR)/layout_full.png \
 		openroad -no_init -exit flow/picture.tcl
-	convert $(BUILD_DIR)/layout_full.png -resize 800x -colors 64 doc/images/layout.png
+	convert $(BUILD_DIR)/layout_full.png -resize 800x -colors 64 doc/images/layout$(IMAGE_SUFFIX).png
 
 # Draw each rail's static drop from the sign-off run's analysis, at the typical corner's supply
-IR_DIR ?= build/signoff/$(DESIGN_TOP)/ir
+IR_DIR ?= build/signoff/$(GRADE)/ir
 IR_SUPPLY := 0.7
-config_value = $(shell sed -n 's/^set $(1) //p' flow/$(DESIGN_TOP)/config.tcl)
+config_value = $(shell sed -n 's/^set $(1) //p' $(FLOW_DIR)/config.tcl)
 ir-map:
 	@for net in VDD VSS; do \
 		level=$$( [ $$net = VDD ] && echo $(IR_SUPPLY) || echo 0 ); \
 		$(PYTHON_EXE) flow/ir_map.py --voltages $(IR_DIR)/$$net.voltage.csv --supply $$level --reference $(IR_SUPPLY) \
 			--width $(call config_value,die_width) --height $(call config_value,die_height) --title $$net \
-			--out doc/images/ir_drop_$$(echo $$net | tr A-Z a-z).png || exit 1; \
+			--out doc/images/ir_drop_$$(echo $$net | tr A-Z a-z)$(IMAGE_SUFFIX).png || exit 1; \
 	done
 
 # Sort the sign-off run's hold endpoints at FF into path classes
 hold-classes:
-	$(PYTHON_EXE) flow/hold_classes.py --timing build/signoff/$(DESIGN_TOP)/timing
+	$(PYTHON_EXE) flow/hold_classes.py --timing build/signoff/$(GRADE)/timing
 
 # Compare the port timing of the Liberty views with another build's, such as release 1.0's
 liberty-compare:
@@ -247,11 +255,11 @@ liberty-compare:
 
 # Split the sign-off run's power by unit and by group
 power-split:
-	$(PYTHON_EXE) flow/power_split.py build/signoff/$(DESIGN_TOP) \
-		--limits signoff/$(DESIGN_TOP).limits.toml --lef-dir $(PLATFORM)/lef
+	$(PYTHON_EXE) flow/power_split.py build/signoff/$(GRADE) \
+		--limits signoff/$(GRADE).limits.toml --lef-dir $(PLATFORM)/lef
 
 # Prove the placed netlist, scan held off, equal to the RTL
-EQUIV_DIR = $(realpath build)/$(DESIGN_TOP)/equiv
+EQUIV_DIR = $(realpath build)/$(GRADE)/equiv
 EQUIV_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT SLVT, \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -268,13 +276,13 @@ equiv: place
 # Shift every scan chain and reset from unknown state in the final netlist, and show that both
 # simulations fail on their planted faults
 scan-shift: $(BUILD_DIR)/final.odb
-	tests/run_scan_shift.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt
+	tests/run_scan_shift.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_checks/scan_shift
 
 reset-xcheck: $(BUILD_DIR)/final.odb
-	tests/run_reset_xcheck.sh $(BUILD_DIR)/final.v
+	tests/run_reset_xcheck.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_checks/reset_xcheck
 
 sim-faults: $(BUILD_DIR)/final.odb
-	tests/run_sim_faults.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt
+	tests/run_sim_faults.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_checks/faults
 
 # Prove the mutants that the sign-off's mutant check leaves alive equal to the RTL, and show the
 # proofs failing on their fault patches (about 20 minutes, outside CI)
@@ -302,10 +310,10 @@ mutant-proofs:
 model:
 	model/run_models.sh
 
-# Testbench, one run for each entry of design.json, each ending in BENCH PASS
+# Testbench, one run for each entry of the design description, each ending in BENCH PASS
 bench:
 	@mkdir -p $(BUILD_DIR)/bench
-	@python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	@python3 -c 'import json; [print(a) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
 	while read -r plusargs; do \
 		name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-'); echo "make: bench $$name"; \
 		$(SIM_CMD) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
@@ -326,7 +334,7 @@ function:
 # SIGNOFF_FLAGS takes --record, which rewrites runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE)
 
 # Rebuild the level to GDS and judge it, every step run even after a failure
 SIGNOFF_STEPS := gds signoff-run views check-final check-netlists scan-shift reset-xcheck sim-faults

@@ -5,6 +5,9 @@ set build_dir $::env(BUILD_DIR)
 set design_top $::env(DESIGN_TOP)
 set_thread_count $::env(THREADS)
 
+# Read the grade's settings
+source $::env(FLOW_DIR)/config.tcl
+
 # Stop the run and say why
 proc stop_flow {what} {
     puts "FLOW FAIL: $what"
@@ -36,7 +39,7 @@ foreach lef $macro_lefs {
 }
 puts "flow: [llength $macro_lefs] macro shapes read"
 
-# Load the slow and fast corners, LVT throughout and SLVT for logic
+# Load the slow and fast corners in the grade's threshold flavours
 # The SRAMs have one typical view, which serves every corner. FLOW_CORNER loads one corner
 # alone, as a timing view needs.
 set processes {slow SS typical TT fast FF}
@@ -45,7 +48,6 @@ if {[info exists ::env(FLOW_CORNER)]} {
     set corners [list $::env(FLOW_CORNER)]
 }
 define_corners {*}$corners
-set flavours {LVT {AO INVBUF OA SEQ SIMPLE} SLVT {AO OA SIMPLE}}
 foreach corner $corners {
     set process [dict get $processes $corner]
     foreach {flavour groups} $flavours {

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 netlist=${1:-build/coyote_txs/place.v}
 chains=${2:-build/coyote_txs/scan_chains.txt}
-work=build/scan_checks/faults
+work=${3:-build/scan_checks/faults}
 rm -rf "$work"
 mkdir -p "$work/input"
 

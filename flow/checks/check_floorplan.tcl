@@ -8,8 +8,10 @@ proc setting {name default} {
 }
 
 set design [setting DESIGN_TOP coyote_txs]
-set def_file [setting CHECK_DEF build/$design/place.def]
-set synth_netlist [setting CHECK_NETLIST build/$design/synth.v]
+set grade [setting GRADE $design]
+set build_dir [setting BUILD_DIR build/$grade]
+set def_file [setting CHECK_DEF $build_dir/place.def]
+set synth_netlist [setting CHECK_NETLIST $build_dir/synth.v]
 set flow_dir [setting CHECK_FLOW flow]
 set unstitched [setting CHECK_UNSTITCHED 0]
 
@@ -44,7 +46,7 @@ if {![info exists ::env(FLOW_HOME)]} {
     unreadable "FLOW_HOME is not set"
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach file [list $def_file $synth_netlist $flow_dir/$design/pin_order.txt] {
+foreach file [list $def_file $synth_netlist $flow_dir/$grade/pin_order.txt] {
     if {![file readable $file]} {
         unreadable "$file cannot be read"
     }
@@ -303,7 +305,7 @@ judge "pin sides" [expr {![llength $problems]}] \
 # Read the south edge's order from the pin-order file
 set order {}
 set edge ""
-set file [open $flow_dir/$design/pin_order.txt]
+set file [open $flow_dir/$grade/pin_order.txt]
 foreach line [split [read $file] \n] {
     set line [string trim $line]
     if {$line in {south north west east}} {
@@ -355,7 +357,7 @@ judge "south pin order" [expr {![llength $problems]}] \
 
 # Read the flow's routing layer settings
 set top_layers {}
-foreach script [lsort [glob -nocomplain $flow_dir/*.tcl $flow_dir/$design/*.tcl]] {
+foreach script [lsort [glob -nocomplain $flow_dir/*.tcl $flow_dir/stages/*.tcl $flow_dir/$grade/*.tcl]] {
     set file [open $script]
     foreach line [split [read $file] \n] {
         set ranges [regexp -all -inline {\-top_routing_layer\s+(\S+)} $line]
@@ -450,9 +452,9 @@ judge "power layers" [expr {![llength $problems]}] \
 
 # Read the flops the flow leaves without scan, each with its reason
 set exempt {}
-if {[file readable $flow_dir/$design/config.tcl]} {
+if {[file readable $flow_dir/$grade/config.tcl]} {
     set settings [interp create]
-    if {[catch {$settings eval [list source $flow_dir/$design/config.tcl]} message]} {
+    if {[catch {$settings eval [list source $flow_dir/$grade/config.tcl]} message]} {
         unreadable "config.tcl: $message"
     }
     if {[$settings eval {info exists scan_exempt}]} {

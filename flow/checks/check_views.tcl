@@ -65,7 +65,7 @@ proc worst_path {side} {
 # LEF abstract, read with the technology alone
 if {[setting CHECK_VIEW ""] eq "lef"} {
     set view $design.lef
-    source flow/$design/config.tcl
+    source flow/[setting GRADE $design]/config.tcl
     set signal_layers [lsort -unique [concat {*}[dict values $pin_layers]]]
     if {[catch {
         read_lef $platform/lef/asap7_tech_1x_201209.lef

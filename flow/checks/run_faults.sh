@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 design=${DESIGN_TOP:-coyote_txs}
 build=${1:-build/$design}
-work=build/checks/faults
+work=$build/checks/faults
 parallel=${THREADS:-4}
 openroad="timeout 900 openroad -no_init -threads 1 -exit"
 
@@ -89,7 +89,7 @@ run_check() {
     # Give the router a higher signal layer in a copy of the flow's scripts
     if [ "$name" = route_m8_setting ]; then
         cp -r flow "$dir/flow"
-        echo "set_routing_layers -signal M2-M8 -clock M2-M8" >> "$dir/flow/$design/floorplan.tcl"
+        echo "set_routing_layers -signal M2-M8 -clock M2-M8" >> "$dir/flow/stages/floorplan.tcl"
         flow=$dir/flow
     fi
     CHECK_DEF=$def CHECK_NETLIST=$work/input/synth.v CHECK_FLOW=$flow CHECK_UNSTITCHED=$unstitched \

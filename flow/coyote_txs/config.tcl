@@ -34,3 +34,13 @@ set scan_strip_height 5.4
 # Placement
 set place_density 0.62
 set slvt_limit 0.28
+
+# Routing: stop before detailed routing where setup at global routing misses by more than this
+# share of the core period
+set setup_stop_fraction 0.05
+
+# Power assumed for each SRAM in the static drop analysis, in watts
+set sram_power 3e-3
+
+# Threshold flavours and their cell groups: LVT throughout, SLVT for logic alone
+set flavours {LVT {AO INVBUF OA SEQ SIMPLE} SLVT {AO OA SIMPLE}}

@@ -1,9 +1,8 @@
 # Coyote-TXS final stage
 
 source flow/setup.tcl
-source flow/coyote_txs/config.tcl
-source flow/coyote_txs/modes.tcl
-source flow/coyote_txs/report.tcl
+source flow/stages/modes.tcl
+source flow/stages/report.tcl
 
 # Read the routed design after its ECO, with its constraints
 read_db $build_dir/eco.odb
@@ -37,6 +36,7 @@ write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_clock_quality final
 report_slack final
+report_path_classes final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
     > $build_dir/final_paths.rpt
@@ -49,9 +49,9 @@ report_design_area
 set_layer_rc -layer M8 -resistance 8.4e-03
 set_layer_rc -layer M9 -resistance 8.9e-03
 
-# Take 3 mW for each SRAM in place of its Liberty power, as the drop limit assumes
+# Take the grade's assumed power for each SRAM in place of its Liberty power, as the drop limit
+# assumes
 set block [ord::get_db_block]
-set sram_power 3e-3
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         foreach corner {slow fast} {
@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 # Write a rail's feed points, which are the bump points of the sign-off configuration
 # Each point is fed over a square as wide as the M9 strap under it, as the sign-off feeds it.
 proc write_sources {net volts file} {
-    set channel [open signoff/$::design_top.toml]
+    set channel [open $::env(SIGNOFF_CONFIG)]
     set text [read $channel]
     close $channel
     if {![regexp "\nsources\\.$net = \\\[(.*?)\n\\\]" $text -> list]} {

@@ -1,9 +1,8 @@
 # Coyote-TXS routing
 
 source flow/setup.tcl
-source flow/coyote_txs/config.tcl
-source flow/coyote_txs/modes.tcl
-source flow/coyote_txs/report.tcl
+source flow/stages/modes.tcl
+source flow/stages/report.tcl
 
 # Read the clock tree stage with its constraints, port budgets on the tree
 read_db $build_dir/cts.odb
@@ -32,12 +31,14 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 estimate_parasitics -global_routing
 report_clock_quality global_route
 set slack [report_slack global_route]
+report_path_classes global_route
 check_placement -verbose
 
-# Stop before detailed routing where setup misses by more than 5% of the core period, since
-# repairs on routed wires will not close that much
+# Stop before detailed routing where setup misses by more than the grade's share of the core
+# period, since repairs on routed wires will not close that much. A grade without the setting
+# routes to the end whatever the slack, so that a missed target still leaves a routed database.
 set period [get_property [get_clocks clk] period]
-if {[lindex [dict get $slack setup] 0] < -0.05 * $period} {
+if {$setup_stop_fraction ne "" && [lindex [dict get $slack setup] 0] < -$setup_stop_fraction * $period} {
     stop_flow "setup misses by [lindex [dict get $slack setup] 0] ps at global routing"
 }
 

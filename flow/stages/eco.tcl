@@ -1,9 +1,8 @@
 # Coyote-TXS ECO
 
 source flow/setup.tcl
-source flow/coyote_txs/config.tcl
-source flow/coyote_txs/modes.tcl
-source flow/coyote_txs/report.tcl
+source flow/stages/modes.tcl
+source flow/stages/report.tcl
 
 # Read the routed design with its constraints
 read_db $build_dir/route.odb
@@ -142,6 +141,7 @@ set hold_target 12.0
 for {set round 0} {1} {incr round} {
     extract_for_timing eco_$round
     set slack [report_slack eco_$round]
+    report_path_classes eco_$round
     set limits [limit_violations]
     puts "eco: $limits pins over a slew, load or fanout limit"
     set clean [expr {$limits == 0}]

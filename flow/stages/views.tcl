@@ -1,7 +1,6 @@
 # Coyote-TXS hand-off views
 
 source flow/setup.tcl
-source flow/coyote_txs/config.tcl
 
 # Read the final database
 read_db $build_dir/final.odb

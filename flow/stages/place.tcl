@@ -1,8 +1,8 @@
 # Coyote-TXS placement
 
 source flow/setup.tcl
-source flow/coyote_txs/config.tcl
 source flow/scan.tcl
+source flow/stages/report.tcl
 
 # Read the floorplan with its constraints and wire values
 read_db $build_dir/floorplan.odb
@@ -42,6 +42,7 @@ foreach group {clk db_clk {path delay}} {
     puts [format "timing: %-10s worst slack %8.1f ps  TNS %10.1f ps  %d failing endpoints" \
         $group $worst $total $failing]
 }
+report_path_classes place
 report_checks -corner slow -path_delay max -group_path_count 5 -format end
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
     > $build_dir/place_paths.rpt

@@ -1,9 +1,8 @@
 # Coyote-TXS clock tree
 
 source flow/setup.tcl
-source flow/coyote_txs/config.tcl
-source flow/coyote_txs/modes.tcl
-source flow/coyote_txs/report.tcl
+source flow/stages/modes.tcl
+source flow/stages/report.tcl
 
 # Read the placement with its constraints and wire values
 read_db $build_dir/place.odb
@@ -193,6 +192,7 @@ check_constraints
 estimate_parasitics -placement
 report_clock_quality cts
 report_slack cts
+report_path_classes cts
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
     > $build_dir/cts_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 3 -fields {fanout capacitance slew} \

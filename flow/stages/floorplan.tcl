@@ -1,7 +1,6 @@
 # Coyote-TXS floorplan
 
 source flow/setup.tcl
-source flow/coyote_txs/config.tcl
 
 # Read the synthesized netlist
 read_verilog $build_dir/synth.v
@@ -156,8 +155,8 @@ read_constraints $::env(SDC_FILE)
 check_constraints
 
 # Build the grid and place the pins
-source flow/coyote_txs/pdn.tcl
-source flow/coyote_txs/pins.tcl
+source flow/stages/pdn.tcl
+source flow/stages/pins.tcl
 
 # Check the supplies and save the stage
 check_supplies -floorplanning

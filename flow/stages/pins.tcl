@@ -4,7 +4,7 @@
 # South and north run west to east, west and east run south to north.
 set order {}
 set edge ""
-set file [open flow/coyote_txs/pin_order.txt]
+set file [open $::env(FLOW_DIR)/pin_order.txt]
 foreach line [split [read $file] \n] {
     set line [string trim $line]
     if {$line eq ""} {

@@ -69,3 +69,66 @@ proc report_clock_quality {stage} {
     }
     puts [format "%s: slowest register clock pin %s, slew %.1f ps at slow" $stage $worst_pin $worst]
 }
+
+# Sort the core clock's setup endpoints at the slow corner into path classes, and report each
+# class's worst slack, failing and total endpoints
+# A path is classed by its startpoint and endpoint: the reset port to a clock gate's enable or to
+# a register, the other core inputs, the core outputs, SRAM reads, the arbiter, the context
+# pipeline's P2 stage into P3, and the other register paths.
+proc path_class {start end} {
+    set start_name [get_full_name $start]
+    set end_name [get_full_name $end]
+    set end_cell [expr {[$end is_top_level_port] ? "" : [[[$end instance] cell] name]}]
+    set start_cell [expr {[$start is_top_level_port] ? "" : [[[$start instance] cell] name]}]
+    if {$start_name eq "rst_n"} {
+        if {[string match ICG* $end_cell]} {
+            return "reset to gate enables"
+        }
+        return "reset to registers"
+    }
+    if {[$start is_top_level_port]} {
+        return "input ports"
+    }
+    if {[$end is_top_level_port]} {
+        return "output ports"
+    }
+    if {[string match fakeram* $start_cell]} {
+        return "SRAM read"
+    }
+    if {[string match u_arbiter.* $start_name] || [string match u_arbiter.* $end_name]} {
+        return "arbiter"
+    }
+    if {[string match u_context_pipe.p2_* $start_name]} {
+        return "P2 to P3"
+    }
+    return "other registers"
+}
+
+proc report_path_classes {stage} {
+    set classes {}
+    foreach path [find_timing_paths -path_group clk -corner slow -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        set slack [get_property $path slack]
+        set class [path_class $start $end]
+        if {![dict exists $classes $class]} {
+            dict set classes $class [list $slack 0 0 [get_full_name $start] [get_full_name $end]]
+        }
+        lassign [dict get $classes $class] worst failing count worst_start worst_end
+        if {$slack < $worst} {
+            set worst $slack
+            set worst_start [get_full_name $start]
+            set worst_end [get_full_name $end]
+        }
+        if {$slack < 0} {
+            incr failing
+        }
+        dict set classes $class [list $worst $failing [incr count] $worst_start $worst_end]
+    }
+    foreach class [lsort [dict keys $classes]] {
+        lassign [dict get $classes $class] worst failing count worst_start worst_end
+        puts [format "%s: class %-21s worst %8.1f ps, %6d failing of %6d endpoints, %s to %s" \
+            $stage $class $worst $failing $count $worst_start $worst_end]
+    }
+}
