@@ -1,0 +1,57 @@
+{
+  "top": "coyote_txs",
+  "files": [
+    "rtl/txs_pkg.sv",
+    "rtl/txs_synchronizer.sv",
+    "rtl/txs_clock_gate.sv",
+    "rtl/txs_sram.sv",
+    "rtl/txs_doorbell_fifo.sv",
+    "rtl/txs_event_ingress.sv",
+    "rtl/txs_config.sv",
+    "rtl/txs_r2t_wait.sv",
+    "rtl/txs_pdu_builder.sv",
+    "rtl/txs_descriptor_fifo.sv",
+    "rtl/txs_eligibility.sv",
+    "rtl/txs_arbiter.sv",
+    "rtl/txs_context_pipe.sv",
+    "rtl/coyote_txs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "db_clk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "db_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "txs_tb",
+    "files": ["model/txs_ref_model.sv", "tb/txs_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset +then=idle_latency",
+      "+test=doorbell_reset +then=doorbell_alone,completion_alone",
+      "+test=backpressure",
+      "+test=ordering +then=credit_merge,doorbell_merge,completion_beside_update",
+      "+test=wrap +then=large_sq_wrap",
+      "+test=r2t +then=next_burst_window",
+      "+test=config",
+      "+test=class_weights +then=zero_credit_rate",
+      "+test=qp_reuse +then=doorbell_beside_enable",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/txs_ref_model.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/coyote_txs_1ghz/config.tcl", "sdc": ["constraints/coyote_txs_1ghz_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_descriptor", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
