@@ -54,7 +54,7 @@ FLOOR_INPUTS = $(BUILD_DIR)/synth.v $(SDC_FILE) $(GRADE_SETTINGS) flow/scan.tcl 
 	$(STAGES)/floorplan.tcl $(STAGES)/pdn.tcl $(STAGES)/pins.tcl $(FLOW_DIR)/pin_order.txt
 PLACE_INPUTS = $(BUILD_DIR)/floorplan.def $(SDC_FILE) $(GRADE_SETTINGS) flow/scan.tcl $(STAGES)/place.tcl
 ROUTED_SCRIPTS = $(SDC_FILE) $(SDC_SHIFT) $(GRADE_SETTINGS) $(STAGES)/modes.tcl $(STAGES)/report.tcl
-CTS_INPUTS = $(BUILD_DIR)/place.def $(ROUTED_SCRIPTS) $(STAGES)/clock.tcl
+CTS_INPUTS = $(BUILD_DIR)/place.def $(ROUTED_SCRIPTS) $(STAGES)/clock.tcl flow/reset_tree.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/cts.def $(ROUTED_SCRIPTS) $(STAGES)/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/route.def $(ROUTED_SCRIPTS) $(STAGES)/eco.tcl
 FINAL_INPUTS = $(BUILD_DIR)/eco.def $(ROUTED_SCRIPTS) $(STAGES)/finish.tcl $(SIGNOFF_CONFIG)

@@ -44,3 +44,6 @@ set sram_power 3e-3
 
 # Threshold flavours and their cell groups: LVT throughout, SLVT for logic alone
 set flavours {LVT {AO INVBUF OA SEQ SIMPLE} SLVT {AO OA SIMPLE}}
+
+# Reset distribution: none planned, the repairs buffer the reset
+set reset_tree_port ""

@@ -42,5 +42,16 @@ set setup_stop_fraction 0.05
 # Power assumed for each SRAM in the static drop analysis, in watts
 set sram_power 3.75e-3
 
-# Threshold flavours and their cell groups: LVT throughout, SLVT for logic alone
-set flavours {LVT {AO INVBUF OA SEQ SIMPLE} SLVT {AO OA SIMPLE}}
+# Threshold flavours and their cell groups: LVT throughout, SLVT for logic, buffers and inverters
+# SLVT buffers serve the long nets of the reset and the ports; flops and clock cells stay LVT.
+set flavours {LVT {AO INVBUF OA SEQ SIMPLE} SLVT {AO INVBUF OA SIMPLE}}
+
+# Reset distribution: a planned tree from the reset's port buffer (flow/reset_tree.tcl), with
+# column buffers for bands of the core and leaf buffers for tiles; sinks that lead to a clock
+# gate's enable get leaf buffers of their own with fewer sinks.
+set reset_tree_port rst_n
+set reset_tree_columns 6
+set reset_tree_tile 22.0
+set reset_tree_leaf_max {gate 8 register 24}
+set reset_tree_cells {column BUFx12f_ASAP7_75t_L gate BUFx6f_ASAP7_75t_L register BUFx8_ASAP7_75t_L
+    gate_inverted INVx6_ASAP7_75t_L register_inverted INVx8_ASAP7_75t_L}

@@ -44,6 +44,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "clock: [llength $port_buffers] port buffers kept"
 
+# Build the reset's distribution as a planned tree, where the grade asks for one
+if {$reset_tree_port ne ""} {
+    source flow/reset_tree.tcl
+    build_reset_tree
+    detailed_placement
+}
+
 # Price clock wires as M5, on which the trunks are routed
 # The platform's clock value (51 ohm/um) is far above M5's, and inflates the tree.
 set_wire_rc -clock -layer M5
