@@ -73,7 +73,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture ir-map hold-classes power-split liberty-compare release-proofs bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture design ir-map hold-classes power-split liberty-compare release-proofs bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -326,6 +326,11 @@ bench:
 bench-faults:
 	tests/run_bench_faults.sh $(BUILD_DIR)/bench_faults
 
+# Lock and design checks of the sign-off command, for a grade whose function checks run under the
+# 800 MHz grade
+design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE)_design
+
 # Function checks of the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
@@ -349,33 +354,46 @@ signoff:
 	test $$failed -eq 0
 
 # Continuous integration
-# The function checks run beside the flow to placement, and the checks of the placed design then
-# run side by side in three chains. Each step writes its own log, and every step runs even after
-# another fails. A step whose placement failed is counted as failed, not run.
+# The function checks run once, under the 800 MHz grade, since both grades share the RTL and the
+# bench. They run beside the 800 MHz flow to placement, and the checks of its placed design then
+# run side by side in three chains. The 1 GHz grade adds its design check, its flow to placement,
+# and then its floorplan and scan check and its early sign-off run. Each step writes its own log,
+# and every step runs even after another fails. A step whose placement failed is counted as
+# failed, not run.
 CI_DIR = build/ci
 CI_CHAINS := "check-floorplan check-netlists check-faults" "equiv bench-faults" "early"
-CI_STEP_COUNT := 8
+CI_GRADE := coyote_txs_1ghz
+CI_GRADE_CHAIN := check-floorplan early
+CI_STEP_COUNT := 12
 SIGNOFF_JOBS ?= 6
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@begin=$$(date +%s); \
 	run_step() { \
-		echo "ci: $$1 started"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$1 > $(CI_DIR)/$$1.log 2>&1; then \
-			echo "ci: $$1 passed in $$(( $$(date +%s) - start )) s"; touch $(CI_DIR)/$$1.passed; \
+		label=$$1; shift; \
+		echo "ci: $$label started"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory "$$@" > $(CI_DIR)/$$label.log 2>&1; then \
+			echo "ci: $$label passed in $$(( $$(date +%s) - start )) s"; touch $(CI_DIR)/$$label.passed; \
 		else \
-			tail -30 $(CI_DIR)/$$1.log | sed "s/^/ci: $$1: /"; \
-			echo "ci: $$1 failed in $$(( $$(date +%s) - start )) s"; touch $(CI_DIR)/$$1.failed; \
+			tail -30 $(CI_DIR)/$$label.log | sed "s/^/ci: $$label: /"; \
+			echo "ci: $$label failed in $$(( $$(date +%s) - start )) s"; touch $(CI_DIR)/$$label.failed; \
 		fi; \
 	}; \
-	run_step function & \
-	run_step place; \
+	run_after() { \
+		placed=$$1; grade=$$2; prefix=$$3; shift 3; \
+		for step in "$$@"; do \
+			if [ -e $(CI_DIR)/$$placed.failed ]; then \
+				echo "ci: $$prefix$$step not run, placement failed"; touch $(CI_DIR)/$$prefix$$step.failed; \
+			else run_step $$prefix$$step GRADE=$$grade $$step; fi; \
+		done; \
+	}; \
+	run_step function function & \
+	run_step 1ghz-design GRADE=$(CI_GRADE) design & \
+	run_step place place; \
 	for chain in $(CI_CHAINS); do \
-		( for step in $$chain; do \
-			if [ -e $(CI_DIR)/place.failed ]; then echo "ci: $$step not run, placement failed"; touch $(CI_DIR)/$$step.failed; \
-			else run_step $$step; fi; \
-		done ) & \
+		run_after place coyote_txs "" $$chain & \
 	done; \
+	( run_step 1ghz-place GRADE=$(CI_GRADE) place; run_after 1ghz-place $(CI_GRADE) 1ghz- $(CI_GRADE_CHAIN) ) & \
 	wait; \
 	passed=$$(find $(CI_DIR) -name '*.passed' | wc -l); \
 	echo "ci: took $$(( $$(date +%s) - begin )) s"; \
