@@ -341,14 +341,18 @@ SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE)
 
-# Rebuild the level to GDS and judge it, every step run even after a failure
+# Rebuild each grade to GDS and judge it, one grade after the other, every step run even after a
+# failure; SIGNOFF_GRADES=coyote_txs_1ghz takes one grade alone
 SIGNOFF_STEPS := gds signoff-run views check-final check-netlists scan-shift reset-xcheck sim-faults
+SIGNOFF_GRADES ?= $(GRADES)
 signoff:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: $$step"; \
-		if $(MAKE) --no-print-directory $$step NETLIST_STAGE=views; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	for grade in $(SIGNOFF_GRADES); do \
+		for step in $(SIGNOFF_STEPS); do \
+			echo "signoff: $$grade $$step"; \
+			if $(MAKE) --no-print-directory GRADE=$$grade $$step NETLIST_STAGE=views; then passed=$$((passed + 1)); \
+			else failed=$$((failed + 1)); echo "signoff: $$grade $$step failed"; fi; \
+		done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
