@@ -47,3 +47,18 @@ set flavours {LVT {AO INVBUF OA SEQ SIMPLE} SLVT {AO OA SIMPLE}}
 
 # Reset distribution: none planned, the repairs buffer the reset
 set reset_tree_port ""
+
+# Timing modes: read once before the wires, as release 1.1 was built
+set modes_follow_wires 0
+
+# Clock gates: kept at the RTL's size
+set gate_sizes {}
+
+# ECO: most rounds of repair on the routed design, the setup margin that repair aims at, and the
+# setup slack under which a round is made
+set eco_rounds 3
+set eco_setup_margin 5
+set eco_setup_floor 0
+
+# ECO: no clock gate's clock is delayed
+set eco_gate_delay_cell ""

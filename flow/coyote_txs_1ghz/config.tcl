@@ -55,3 +55,23 @@ set reset_tree_tile 22.0
 set reset_tree_leaf_max {gate 8 register 24}
 set reset_tree_cells {column BUFx12f_ASAP7_75t_L gate BUFx6f_ASAP7_75t_L register BUFx8_ASAP7_75t_L
     gate_inverted INVx6_ASAP7_75t_L register_inverted INVx8_ASAP7_75t_L}
+
+# Timing modes: read again on each stage's wires, so that port and reset paths count from the
+# register nearest the mean arrival on those wires, as the sign-off counts them
+set modes_follow_wires 1
+
+# Clock gates: sized by the sinks of the gated clock before the tree is built, as {most sinks,
+# cell} pairs, so that a gate with many sinks drives its tree's leaves itself
+set gate_sizes {8 ICGx1_ASAP7_75t_L 20 ICGx2_ASAP7_75t_L 40 ICGx3_ASAP7_75t_L 1000000 ICGx5_ASAP7_75t_L}
+
+# ECO: most rounds of repair on the routed design, the setup margin that repair aims at, and the
+# setup slack under which a round is made
+# The sign-off read setup 1.4 ps below the flow's final extraction on run r17, so the rounds go
+# on until 8 ps are left.
+set eco_rounds 6
+set eco_setup_margin 15
+set eco_setup_floor 8
+
+# ECO: a clock gate whose enable stays under the setup floor gets its clock delayed by this buffer,
+# once (flow/stages/eco.tcl, delay_late_gates)
+set eco_gate_delay_cell BUFx4_ASAP7_75t_L

@@ -71,6 +71,31 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
+# Size the clock gates by the sinks of their gated clocks, where the grade asks for it
+# A gate's clock pin leads its registers by the gate and the tree below it, and the enable is timed
+# there. A gate of one drive needs a buffer of the tree behind it, so a gate with many sinks gets a
+# stronger one, behind which the tree can start with its leaves.
+if {[llength $gate_sizes]} {
+    set resized {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sinks [expr {[llength [[[$inst getFirstOutput] getNet] getITerms]] - 1}]
+        foreach {most cell} $gate_sizes {
+            if {$sinks <= $most} {
+                break
+            }
+        }
+        if {$cell ne [[$inst getMaster] getName]} {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            dict incr resized $cell
+        }
+    }
+    puts "clock: gates resized: $resized"
+    detailed_placement
+}
+
 # Build the trees from LVT buffers alone
 # Inverters are left out so that a leaf's polarity is plain when an SRAM is hung on it. The skew
 # bound keeps every register well within 5% of the period of its clock's mean arrival, and the
@@ -181,6 +206,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+follow_wires
 report_clock_quality tree
 report_slack tree
 
@@ -197,6 +223,7 @@ check_constraints
 
 # Report and save the stage
 estimate_parasitics -placement
+follow_wires
 report_clock_quality cts
 report_slack cts
 report_path_classes cts

@@ -18,6 +18,7 @@ proc extract_for_timing {name} {
     write_spef $::build_dir/$name.spef
     end_trial -undo
     read_spef $::build_dir/$name.spef
+    follow_wires
 }
 
 # Count the nets that break a slew, load or fanout limit
@@ -40,8 +41,9 @@ proc eco_round {round} {
 
     # Repair on the extracted wires
     global_route -start_incremental
+    delay_late_gates
     repair_design
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin $::eco_setup_margin
     repair_timing -hold -hold_margin $::hold_target
 
     # Lock every other cell around the legalization and set it free again after it
@@ -112,6 +114,50 @@ proc eco_round {round} {
     puts "eco: round $round left $antennas antenna violations and $faults wiring faults"
 }
 
+# Delay the clock of each clock gate whose enable misses the grade's setup floor, where the grade
+# asks for it, by one clock buffer beside the gate's clock pin
+# A gate's clock pin leads its registers by the gate and the tree below it, and that lead is what
+# the reset lacks at the array's group gates. The buffer delays the gate and every register below
+# it alike, which those registers' own paths were repaired to allow. Each gate gets one buffer at
+# most.
+proc delay_late_gates {} {
+    if {$::eco_gate_delay_cell eq ""} {
+        return
+    }
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::eco_gate_delay_cell]
+    foreach path [find_timing_paths -path_group clk -corner slow -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max [expr {$::eco_setup_floor - 1e-3}]] {
+        set pin [get_property $path endpoint]
+        if {[$pin is_top_level_port] || ![string match */ENA [get_full_name $pin]]} {
+            continue
+        }
+        set gate [$block findInst [get_full_name [$pin instance]]]
+        if {$gate eq "NULL" || [dict exists $::delayed_gates [$gate getName]]} {
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        set name gate_delay_[dict size $::delayed_gates]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_out]
+        lassign [$gate getLocation] x y
+        $buffer setLocation [expr {$x - [$master getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        set clock_net [$clock_pin getNet]
+        $clock_pin disconnect
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $clock_net
+            }
+        }
+        [$buffer getFirstOutput] connect $net
+        $clock_pin connect $net
+        dict set ::delayed_gates [$gate getName] [format %.1f [get_property $path slack]]
+        puts [format "eco: delayed the clock of %s, whose enable had %.1f ps" [$gate getName] [get_property $path slack]]
+    }
+}
+set delayed_gates {}
+
 # List the signal nets of a cell
 proc signal_nets {inst} {
     set nets {}
@@ -132,11 +178,11 @@ foreach flavour {L SL} {
 
 # Time the routed design and repair it in rounds until nothing is left
 # Each round's repair works on estimates for its new nets, so a few ends can miss again once
-# they are extracted. Three rounds at most are made.
+# they are extracted. The grade sets the most rounds.
 # Hold is repaired to 12 ps, not to zero. The sign-off reads hold about 2.5 ps below this
 # session, and flat timing at the chip takes another 4 to 6 ps off a block on this kit, so the
 # block keeps about 10 ps at FF for it.
-set rounds 3
+set rounds $eco_rounds
 set hold_target 12.0
 for {set round 0} {1} {incr round} {
     extract_for_timing eco_$round
@@ -145,7 +191,7 @@ for {set round 0} {1} {incr round} {
     set limits [limit_violations]
     puts "eco: $limits pins over a slew, load or fanout limit"
     set clean [expr {$limits == 0}]
-    foreach {check floor} [list setup 0 hold $hold_target shift_setup 0 shift_hold $hold_target] {
+    foreach {check floor} [list setup $eco_setup_floor hold $hold_target shift_setup 0 shift_hold $hold_target] {
         if {[lindex [dict get $slack $check] 0] < $floor} {
             set clean 0
         }

@@ -34,6 +34,7 @@ write_verilog -remove_cells [dict keys $physical] $build_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+follow_wires
 report_clock_quality final
 report_slack final
 report_path_classes final

@@ -41,3 +41,13 @@ proc read_modes {} {
     }
     set_mode func
 }
+
+# Read the modes again once the wires' parasitics are in, where the grade asks for it
+# The port budgets count from the register whose clock arrives nearest the mean, and the SDC picks
+# that register when it is read. Read before the wires, it can pick one that the wires then put
+# 30 ps or more off the mean, which shifts every port and reset path by as much.
+proc follow_wires {} {
+    if {$::modes_follow_wires} {
+        read_modes
+    }
+}

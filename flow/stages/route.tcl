@@ -19,6 +19,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Route globally, and stop on overflow
 global_route -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
+follow_wires
 report_slack global_route
 
 # Repair timing on the global routes
@@ -29,6 +30,7 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
+follow_wires
 report_clock_quality global_route
 set slack [report_slack global_route]
 report_path_classes global_route
