@@ -60,5 +60,6 @@ set eco_rounds 3
 set eco_setup_margin 5
 set eco_setup_floor 0
 
-# ECO: no clock gate's clock is delayed
-set eco_gate_delay_cell ""
+# Clock tree: the bound on all skew in ps, and no options beyond the stage script's
+set cts_max_skew 40
+set cts_options {}

@@ -66,12 +66,14 @@ set gate_sizes {8 ICGx1_ASAP7_75t_L 20 ICGx2_ASAP7_75t_L 40 ICGx3_ASAP7_75t_L 10
 
 # ECO: most rounds of repair on the routed design, the setup margin that repair aims at, and the
 # setup slack under which a round is made
-# The sign-off read setup 1.4 ps below the flow's final extraction on run r17, so the rounds go
-# on until 8 ps are left.
+# Rounds until 8 ps were left, aiming at 15 ps, found no move after the first (r18), so the ECO
+# keeps the 800 MHz grade's margin and floor with up to six rounds.
 set eco_rounds 6
-set eco_setup_margin 15
-set eco_setup_floor 8
+set eco_setup_margin 5
+set eco_setup_floor 0
 
-# ECO: a clock gate whose enable stays under the setup floor gets its clock delayed by this buffer,
-# once (flow/stages/eco.tcl, delay_late_gates)
-set eco_gate_delay_cell BUFx4_ASAP7_75t_L
+# Clock tree: the bound on all skew in ps, and no options beyond the stage script's
+# Useful skew was tried (r20, r21): the builder spends none, since hold at the clock gates can't
+# be mended, and a wider bound only made the tree worse.
+set cts_max_skew 40
+set cts_options {}

@@ -97,12 +97,12 @@ if {[llength $gate_sizes]} {
 }
 
 # Build the trees from LVT buffers alone
-# Inverters are left out so that a leaf's polarity is plain when an SRAM is hung on it. The skew
-# bound keeps every register well within 5% of the period of its clock's mean arrival, and the
+# Inverters are left out so that a leaf's polarity is plain when an SRAM is hung on it. The grade's
+# skew bound keeps every register within 5% of the period of its clock's mean arrival, and the
 # slew aim at the slow corner keeps the sign-off's 60 ps at typical.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -no_inverters \
-    -max_skew 40 -max_sink_slew 60
+    -max_skew $cts_max_skew -max_sink_slew 60 {*}$cts_options
 
 # Find the port net at the root of a clock net, through buffers alone; empty behind a gate
 proc clock_root {net} {

@@ -41,7 +41,6 @@ proc eco_round {round} {
 
     # Repair on the extracted wires
     global_route -start_incremental
-    delay_late_gates
     repair_design
     repair_timing -setup -setup_margin $::eco_setup_margin
     repair_timing -hold -hold_margin $::hold_target
@@ -113,50 +112,6 @@ proc eco_round {round} {
     set faults [check_wiring]
     puts "eco: round $round left $antennas antenna violations and $faults wiring faults"
 }
-
-# Delay the clock of each clock gate whose enable misses the grade's setup floor, where the grade
-# asks for it, by one clock buffer beside the gate's clock pin
-# A gate's clock pin leads its registers by the gate and the tree below it, and that lead is what
-# the reset lacks at the array's group gates. The buffer delays the gate and every register below
-# it alike, which those registers' own paths were repaired to allow. Each gate gets one buffer at
-# most.
-proc delay_late_gates {} {
-    if {$::eco_gate_delay_cell eq ""} {
-        return
-    }
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::eco_gate_delay_cell]
-    foreach path [find_timing_paths -path_group clk -corner slow -path_delay max -group_path_count 100000 \
-            -endpoint_path_count 1 -slack_max [expr {$::eco_setup_floor - 1e-3}]] {
-        set pin [get_property $path endpoint]
-        if {[$pin is_top_level_port] || ![string match */ENA [get_full_name $pin]]} {
-            continue
-        }
-        set gate [$block findInst [get_full_name [$pin instance]]]
-        if {$gate eq "NULL" || [dict exists $::delayed_gates [$gate getName]]} {
-            continue
-        }
-        set clock_pin [$gate findITerm CLK]
-        set name gate_delay_[dict size $::delayed_gates]
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block ${name}_out]
-        lassign [$gate getLocation] x y
-        $buffer setLocation [expr {$x - [$master getWidth]}] $y
-        $buffer setPlacementStatus PLACED
-        set clock_net [$clock_pin getNet]
-        $clock_pin disconnect
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm connect $clock_net
-            }
-        }
-        [$buffer getFirstOutput] connect $net
-        $clock_pin connect $net
-        dict set ::delayed_gates [$gate getName] [format %.1f [get_property $path slack]]
-        puts [format "eco: delayed the clock of %s, whose enable had %.1f ps" [$gate getName] [get_property $path slack]]
-    }
-}
-set delayed_gates {}
 
 # List the signal nets of a cell
 proc signal_nets {inst} {
