@@ -718,6 +718,183 @@ which exceeds the period. The carry-save compare is about 800 ps.
 The block is flat, with one level, so there is no hierarchy to time flat
 across.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is a second speed grade of the block for a chip that clocks
+its NIC pipeline at 1 GHz, which raises the descriptor rate to 250 million a
+second. It is the same RTL, closed at a 1.0 ns core clock in the same outline
+with the same pins, and signed off with hand-off views of its own. Release
+1.1's 800 MHz grade stays as it is.
+
+What the grade keeps from release 1.1:
+
+- the RTL, the testbench and the reference model;
+- the outline (die 270.918 x 137.700 um and the same core), the pins and
+  their order, the layers and the macro row, so that its abstract equals
+  release 1.0's and it drops into the same place on a chip;
+- every port budget in picoseconds (560 ps outside on the event inputs,
+  ``desc_ready`` and ``rst_n``, 625 ps on the core outputs, 800 ps on the
+  doorbell port), because the neighbours and the chip's wires to the pins are
+  the same;
+- the doorbell clock at 500 MHz, scan shift at 100 MHz and full scan with
+  eight chains;
+- the supply feed (section Supply feed) and the hold repair to 12 ps at FF;
+- the latency bound of six cycles and the rate of one descriptor every four
+  cycles, both in core cycles.
+
+The grade's files carry its name: the design description
+``designs/coyote_txs_1ghz.json`` (``clk`` at 1.0 ns), the constraints
+``constraints/coyote_txs_1ghz_func.sdc`` and ``_shift.sdc``, the flow settings
+in ``flow/coyote_txs_1ghz/``, the sign-off configuration
+``signoff/coyote_txs_1ghz.toml`` and the build folder
+``build/coyote_txs_1ghz/``. Both grades run the same stage scripts in
+``flow/stages/``, each with its own settings.
+
+.. list-table:: Targets of the 1 GHz grade beside the 800 MHz grade
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 800 MHz grade
+     - 1 GHz grade
+   * - ``clk`` period at SS 0.63 V 100 C, 5% OCV, 35 ps setup and 8 ps hold
+       uncertainty
+     - 1.25 ns
+     - 1.00 ns
+   * - ``db_clk``, with 800 ps in and out on the doorbell port
+     - 2.0 ns
+     - 2.0 ns
+   * - scan shift in ``shift``
+     - 10 ns
+     - 10 ns
+   * - input delay of ``evt_valid``, ``evt_data``, ``desc_ready``, ``rst_n``
+     - 560 ps
+     - 560 ps
+   * - output delay of ``desc_valid``, ``desc_data``, ``evt_ready``,
+       ``evt_credit``, ``elig_*``
+     - 625 ps
+     - 625 ps
+   * - scan ports in ``func``
+     - 40% of the period
+     - 40% of the period
+   * - longest bound on a crossing
+     - 1.25 ns
+     - 1.00 ns
+   * - hold at FF, TT and SS
+     - no negative slack, 12 ps at FF
+     - no negative slack, 12 ps at FF
+   * - clock slew at TT, port skew
+     - 60 ps, 5% of the period
+     - 60 ps, 5% of the period
+   * - static IR drop per rail
+     - 3%, 3 mW for each SRAM
+     - 3%, 3.75 mW for each SRAM
+   * - SLVT share of cells
+     - at most 28%
+     - at most 28%
+   * - cells, planned and synthesized
+     - 100,000, at most 150,000
+     - 100,000, at most 150,000
+   * - throughput, latency
+     - 4.0 cycles per descriptor, 6 cycles event to eligible
+     - the same, in core cycles
+
+The SRAM's power is assumed to scale with its clock, and its timing does not
+change with the clock. The cap on SLVT is the mask-cost rule of section Timing
+budgets and holds for each grade.
+
+Timing budgets at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are derived as for the 800 MHz grade, before the OCV derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Path
+     - Left for logic and wire
+     - Derivation (ps)
+   * - macro read data to P1 register
+     - 695 ps
+     - 1,000 - 35 - 240 - 30
+   * - P0 register to macro inputs
+     - 825 ps
+     - 1,000 - 35 - 90 - 50
+   * - P2, register to register
+     - 845 ps
+     - 1,000 - 35 - 90 - 30
+   * - event inputs and ``desc_ready`` to their registers (560 ps outside)
+     - 375 ps
+     - 1,000 - 35 - 560 - 30
+   * - output register to core-clock output (625 ps outside)
+     - 250 ps
+     - 1,000 - 35 - 625 - 90
+   * - doorbell ports (800 ps outside)
+     - 1,075 ps
+     - 2,000 - 35 - 800 - 90
+
+Port budgets count from the mean clock arrival at the port registers, so a
+useful skew on a port register does not help a port path. Release 1.1's
+layout, timed with the grade's constraints, needs about 526 ps from
+``evt_data``'s pin to its register's setup and about 508 ps from ``rst_n``'s,
+so both port classes have to shrink by 130 to 150 ps, and the worst register
+path (a P2 payload register into the P3 R2T-more bit) by about 163 ps.
+
+Reset at the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is sampled by every register of the core domain and enters the
+enables of the clock gates: the array's group and QP gates, the descriptor
+FIFO's, the ingress and the pipeline's gates. A gate's enable is timed at the
+gate's own clock pin, which leads the mean register arrival by the gate and the
+tree below it (L), and against the gate's setup time (t\ :sub:`su`), so
+the reset has
+
+   1,000 - 35 - 560 - L - t\ :sub:`su` = 405 - L - t\ :sub:`su` ps
+
+from its pin to a gate's enable, where a register has 375 ps. On the grade's
+first layout (run r14) the array's group gates led the mean by up to about
+180 ps and the gates' setup at SS was 42 to 52 ps, which leaves about 175 ps.
+A reset register inside the block cannot help, because the testbench checks
+that ``evt_ready`` rises at edge R (Coyote-TXS interface, section Resets). The
+reset is therefore distributed by a planned tree, read as path classes of its
+own (reset to gate enables, reset to registers) at every stage of the flow:
+
+- the port buffer of ``rst_n`` drives one column buffer for each of six bands
+  of the core, and each column buffer drives the leaves of its band;
+- each leaf drives the reset's first cells in one tile of 22 um, at most 24 of
+  them, or 8 where they lead to a gate's enable, so that the enables sit
+  nearest the root; a leaf is an inverter where the repairs had left the reset
+  inverted at those cells;
+- the flow builds the tree before the clock tree, and the later repairs size
+  and buffer it further.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade runs the 800 MHz grade's stage scripts with its own settings, and
+the 800 MHz grade's settings keep release 1.1's flow:
+
+- synthesis prices SLVT's leakage at 0.01 in place of 0.04, so that it takes
+  SLVT on the paths that need it; placement stops the flow where the share of
+  SLVT cells passes 28%;
+- repair may use SLVT buffers and inverters as well as SLVT logic, for the long
+  nets of the reset and the ports; flops and clock cells stay LVT;
+- the reset tree above;
+- each stage reads the constraints again once its wires' parasitics are in,
+  so that port and reset paths count from the register nearest the mean
+  arrival on those wires, as the sign-off counts them;
+- clock gates are sized by the sinks of their gated clocks before the tree is
+  built, and the ECO makes up to six rounds;
+- the stop before detailed routing, where setup at global routing misses by
+  more than a share of the period, is a setting of each grade (5% for both),
+  so that a grade that misses can still be routed to the end and signed off.
+
+What was tried on the grade, and what each run decided, is in the run records
+r14 to r24.
+
 Verification
 ------------
 
