@@ -37,6 +37,11 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_n db_rst_n}
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Read the grade's constraints for synthesis alone, where it has any
+if {[info exists ::env(SYNTH_SDC_EXTRA)] && $::env(SYNTH_SDC_EXTRA) ne ""} {
+    read_sdc $::env(SYNTH_SDC_EXTRA)
+}
+
 # Keep the instantiated clock gates, also those that are always enabled
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "synth: [llength $gates] clock gates kept"
