@@ -46,9 +46,10 @@ DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_
 export GRADE FLOW_DIR SIGNOFF_CONFIG DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT \
 	GATESIM_CMD SIM_RUN
 export SYNTH_SDC = $(SDC_FILE)
+export SYNTH_SDC_EXTRA
 export SYNTH_DIR = $(BUILD_DIR)
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(FLOW_DIR)/grade.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) $(SYNTH_SDC_EXTRA) tools/synth.tcl tools/tools.mk $(FLOW_DIR)/grade.mk
 GRADE_SETTINGS = $(FLOW_DIR)/config.tcl flow/setup.tcl
 FLOOR_INPUTS = $(BUILD_DIR)/synth.v $(SDC_FILE) $(GRADE_SETTINGS) flow/scan.tcl \
 	$(STAGES)/floorplan.tcl $(STAGES)/pdn.tcl $(STAGES)/pins.tcl $(FLOW_DIR)/pin_order.txt
@@ -175,7 +176,8 @@ views: $(BUILD_DIR)/final.gds
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmax.spef
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmin.spef
-	cp $(SDC_FILE) $(SDC_SHIFT) $(VIEWS_DIR)/
+	cp $(SDC_FILE) $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc
 	cp $(FLOW_DIR)/pin_order.txt $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
 	@for view in $(VIEW_CONSTRAINTS); do \
 		echo "make: resolved constraints, $${view%:*} mode at the $${view#*:} corner"; \

@@ -62,7 +62,7 @@ proc doorbell_registers {clock pattern} {
     }
     return $found
 }
-set bound 1250
+set bound 1000
 set fifo u_doorbell_fifo
 set doorbell_side [doorbell_registers db_clk $fifo.*]
 set core_side [doorbell_registers clk $fifo.*]

@@ -8,3 +8,6 @@ SLVT_PRICE := 0.04
 
 # Suffix of the grade's pictures in doc/images
 IMAGE_SUFFIX :=
+
+# Constraints for synthesis alone, beside the functional ones: none
+SYNTH_SDC_EXTRA :=

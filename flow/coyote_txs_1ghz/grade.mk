@@ -13,3 +13,6 @@ IMAGE_SUFFIX := _1ghz
 
 # Threads of each layout stage, which the results follow
 THREADS ?= 8
+
+# Constraints for synthesis alone, beside the functional ones
+SYNTH_SDC_EXTRA := constraints/coyote_txs_1ghz_synth.sdc
