@@ -14,3 +14,18 @@ coyote_txs,setup_slack_ns,0.08688
 coyote_txs,synth_cells,74380
 coyote_txs,timed_endpoints,102989
 coyote_txs,wire_length_um,924301
+coyote_txs_1ghz,bench_cycles_per_descriptor,4
+coyote_txs_1ghz,bench_event_to_eligible_cycles,6
+coyote_txs_1ghz,cell_area_um2,15117.2
+coyote_txs_1ghz,core_area_um2,35558.8
+coyote_txs_1ghz,die_area_um2,37305.4
+coyote_txs_1ghz,excepted_endpoints,148
+coyote_txs_1ghz,exceptions,13
+coyote_txs_1ghz,hold_slack_ns,0.011836
+coyote_txs_1ghz,max_delays_ns,1
+coyote_txs_1ghz,period_ns,1
+coyote_txs_1ghz,power_mw,60.515
+coyote_txs_1ghz,setup_slack_ns,0.010074
+coyote_txs_1ghz,synth_cells,74863
+coyote_txs_1ghz,timed_endpoints,102989
+coyote_txs_1ghz,wire_length_um,929103
