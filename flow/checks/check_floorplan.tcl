@@ -517,7 +517,8 @@ proc clock_of {net} {
 }
 set clock_memo [dict create]
 
-# Next scan flop or output port on a chain, passing buffers and inverters that repair may add
+# Next scan flop or output port on a chain, passing buffers and inverters that repair may add,
+# clock inverters among them
 proc next_on_chain {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -532,7 +533,7 @@ proc next_on_chain {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             set output [$inst findITerm Y]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend found {*}[next_on_chain [$output getNet]]
