@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 design=${DESIGN_TOP:-coyote_txs}
 build=${1:-build/$design}
-work=$build/checks/faults
+work=build/checks/$(basename "$build")/faults
 parallel=${THREADS:-4}
 openroad="timeout 900 openroad -no_init -threads 1 -exit"
 
