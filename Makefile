@@ -345,6 +345,8 @@ signoff-run: $(BUILD_DIR)/final.gds
 
 # Rebuild each grade to GDS and judge it, one grade after the other, every step run even after a
 # failure; SIGNOFF_GRADES=coyote_txs_1ghz takes one grade alone
+# Each step runs at its grade's own thread count: the THREADS that this make exports is taken out
+# of the step's environment, and only a THREADS given on the command line reaches it.
 SIGNOFF_STEPS := gds signoff-run views check-final check-netlists scan-shift reset-xcheck sim-faults
 SIGNOFF_GRADES ?= $(GRADES)
 signoff:
@@ -352,7 +354,7 @@ signoff:
 	for grade in $(SIGNOFF_GRADES); do \
 		for step in $(SIGNOFF_STEPS); do \
 			echo "signoff: $$grade $$step"; \
-			if $(MAKE) --no-print-directory GRADE=$$grade $$step NETLIST_STAGE=views; then passed=$$((passed + 1)); \
+			if env -u THREADS $(MAKE) --no-print-directory GRADE=$$grade $$step NETLIST_STAGE=views; then passed=$$((passed + 1)); \
 			else failed=$$((failed + 1)); echo "signoff: $$grade $$step failed"; fi; \
 		done; \
 	done; \
@@ -378,7 +380,7 @@ ci:
 	run_step() { \
 		label=$$1; shift; \
 		echo "ci: $$label started"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory "$$@" > $(CI_DIR)/$$label.log 2>&1; then \
+		if env -u THREADS $(MAKE) --no-print-directory "$$@" > $(CI_DIR)/$$label.log 2>&1; then \
 			echo "ci: $$label passed in $$(( $$(date +%s) - start )) s"; touch $(CI_DIR)/$$label.passed; \
 		else \
 			tail -30 $(CI_DIR)/$$label.log | sed "s/^/ci: $$label: /"; \
