@@ -438,3 +438,80 @@ Those for 1.1-1, 1.1-2 and 1.1-6 start after another run of the bench, as
 ``design.json`` lists them (Coyote-TXS specification, section Testbench), and
 each is seen to fail on a planted fault of its case in ``make bench-faults``.
 They passed in the bench check of run r13.
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, which adds a 1 GHz grade of the block beside the
+800 MHz grade, was reviewed in the same way before the grade's first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.2-1
+     - The first plan took the outside share of each core port as a fraction
+       of the period (448 ps on events, 500 ps on descriptors). The grade
+       drops into the same place on a chip, so the neighbours and the wires
+       to the south pins stay as they are. On release 1.1's layout
+       ``evt_data`` needs about 526 ps from pin to setup: with 560 ps outside
+       the path misses by 121 ps, with the scaled 448 ps by only 9 ps, and
+       112 ps of every input and 125 ps of every output would move onto the
+       chip unseen.
+     - serious
+     - Every port budget stays in picoseconds as at 800 MHz (560, 625 and
+       800 ps), which leaves 375 ps inside for inputs and 250 ps for outputs.
+       ``desc_ready`` is named with the 560 ps inputs.
+     - the grade's SDC and the sign-off's ``sdc`` and ``slack`` checks; the
+       input and output port classes at every stage of runs r14 to r27, and the sign-off of runs r28 and r31
+   * - 1.2-2
+     - ``rst_n`` enters the enables of the array's group and QP gates, the
+       descriptor FIFO's, the ingress and the pipeline's gates. An enable is
+       timed at the gate's clock pin, which leads the registers by the gate
+       and the tree below it, so the reset has about 175 ps there (run r14),
+       where release 1.1's layout takes about 508 ps to its worst endpoint. A
+       reset register cannot help, because the testbench checks that
+       ``evt_ready`` rises at edge R.
+     - serious
+     - The reset is a planned tree from its port buffer, with the gates'
+       enables on leaves of their own nearest the root, and is read as two
+       path classes (to gate enables, to registers) at every stage.
+     - the reset classes in runs r14 to r27 (+7.0 ps to gate enables and
+       +22.8 ps to registers on the final layout) and the sign-off's
+       ``slack`` check of runs r28 and r31
+   * - 1.2-3
+     - The flow stops before detailed routing when setup at global routing
+       misses by more than 5% of the period. Three attempts that each end near
+       -60 ps would leave no DEF, GDS, DRC, LVS or views to hand off.
+     - minor
+     - The stop is a setting of each grade (``setup_stop_fraction``), and the
+       best attempt is routed to the end and signed off, with its misses
+       listed.
+     - the stage reached in each run record (r14, r20, r21 and r24 stopped
+       before detailed routing; r15 on were routed to the end)
+   * - 1.2-4
+     - A P2 compare rewritten in the context pipeline changes the 800 MHz
+       netlist, so release 1.1's final DEF can no longer be rebuilt from main,
+       and gives the mutant check a new draw that the locked bench may miss.
+     - serious
+     - With an RTL change, release 1.1 is rebuilt from its own commit, the
+       800 MHz grade on the new RTL is a new layout signed off at the release
+       bars, and a draw that the bench misses is reported.
+     - no RTL change was made; the 800 MHz grade rebuilt from main gave
+       release 1.1's final DEF byte for byte (runs r23, r29 and r31)
+   * - 1.2-5
+     - The function step with mutants took 648 s for one configuration in
+       r13. Repeating it at ``+period_ns=1.0`` would take about 1,300 s for
+       the two in sequence, and side by side they load the machine while the
+       bench already uses 32.5 of its 40 s.
+     - minor
+     - CI runs the function checks once, under the 800 MHz grade, and for the
+       1 GHz grade its design check, its flow to placement, its floorplan and
+       scan check and an early sign-off run.
+     - CI's run time and the bench's time in runs r30 and r32 (12 of 12
+       steps in 522 s, bench 16.2 s)

@@ -7,9 +7,11 @@ place each instance with its south edge facing the north edge of its port's
 transmit engine and its west edge toward the host interface and the clock
 sources. Its ports, formats and registers are defined in Coyote-TXS interface.
 
-These notes describe release 1.1. The figures below come from run r10, the
-whole sign-off of release 1.1's routed layout, unless a table names another
-run. Each table names the run that made its figures, and is updated when a
+These notes describe release 1.2, which holds two speed grades of the block:
+release 1.1's 800 MHz grade, unchanged, and a 1 GHz grade in the same outline
+with the same pins (section 1 GHz grade). The figures below are the 800 MHz
+grade's and come from run r10, the whole sign-off of release 1.1's routed
+layout, unless a table names another run. Each table names the run that made its figures, and is updated when a
 later run replaces them.
 
 Release 1.1
@@ -249,6 +251,184 @@ setup fell by 277 ps at FF and by 536 ps at SS.
      - 182.60
      - 184.59
 
+
+1 GHz grade
+-----------
+
+Release 1.2 adds a 1 GHz grade of the block, ``coyote_txs_1ghz``, for a chip
+that clocks its NIC pipeline at 1 GHz. It is the same cell, ``coyote_txs``,
+with the same RTL, outline, pins, pin order and pin layers, clocks and modes,
+SRAM row, supply straps and scan chains as release 1.1's 800 MHz grade, and
+``make GRADE=coyote_txs_1ghz views`` fails if its abstract's size, origin or
+any pin differs from release 1.0's. It drops into the same place on your chip.
+Its views are built into ``build/coyote_txs_1ghz/views`` under the same file
+names as the 800 MHz grade's (section Views), from its own layout; take all of
+them together, from one grade. The figures in this section come from the
+grade's whole sign-off, run r28, on the layout of run r27.
+
+Every port budget is the same in picoseconds as at 800 MHz: 560 ps outside on
+``evt_valid``, ``evt_data``, ``desc_ready`` and ``rst_n``, 625 ps on the core
+outputs and 800 ps on the doorbell port, counted from the mean clock arrival
+at the port registers. The core clock is 1.0 ns in ``func``, with 35 ps of
+setup and 8 ps of hold uncertainty, and the scan ports in ``func`` have 40% of
+it (400 ps). ``db_clk`` stays at 2.0 ns and scan shift at 10 ns. The bound on
+the doorbell crossings is 1.0 ns, one core period, in both modes.
+
+.. list-table:: Clock figures of the 1 GHz grade, run r28, sign-off extraction, both modes alike
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Clock and corner
+     - Mean insertion delay
+     - Port skew in ``func`` (limit)
+   * - ``clk`` at SS
+     - 317.8 ps
+     - 25.0 ps (50 ps)
+   * - ``clk`` at TT
+     - 235.5 ps
+     - 15.3 ps (50 ps)
+   * - ``clk`` at FF
+     - 189.0 ps
+     - 10.4 ps (50 ps)
+   * - ``db_clk`` at SS
+     - 107.9 ps
+     - 1.6 ps (100 ps)
+   * - ``db_clk`` at TT
+     - 79.3 ps
+     - 1.2 ps (100 ps)
+   * - ``db_clk`` at FF
+     - 63.0 ps
+     - 1.2 ps (100 ps)
+
+The means count as in section Insertion delay and skew. Against the 800 MHz
+grade (run r10: 324.1 ps for ``clk`` and 110.6 ps for ``db_clk`` at SS) the
+grade's ``clk`` arrives 6.3 ps earlier at SS, so your tree's balance at the
+block's clock pin moves by that much between the grades.
+
+The table gives the worst arc of each core port group in the ``func`` Liberty
+views at SS and FF at an input transition of 20 ps and a load of 5 fF, for the
+800 MHz grade (views built from release 1.1's final layout, rebuilt byte for
+byte on this release's scripts; they equal run r10's figures) and the 1 GHz
+grade (run r27's layout), as ``make
+GRADE=coyote_txs_1ghz liberty-compare OLD_VIEWS=build/coyote_txs/views``
+printed it. A setup or hold figure is the constraint at the pin, and a delay
+figure is from the clock pin to the output. The 1 GHz grade's ``desc_data``
+figure at FF lies outside its table's index and is extrapolated. The block's
+own share of each
+input path shrank, so your side keeps its whole 560 ps; the doorbell port's
+figures moved by 11 ps or less, and in ``shift`` the largest change is on
+``scan_en``, whose setup rose by 349 ps at SS within its 4 ns budget.
+
+.. list-table:: Port timing of the ``func`` Liberty views, 800 MHz and 1 GHz grades, in ps
+   :header-rows: 1
+   :widths: 16 14 17 17 18 18
+
+   * - Ports
+     - Figure
+     - SS, 800 MHz
+     - SS, 1 GHz
+     - FF, 800 MHz
+     - FF, 1 GHz
+   * - ``evt_data``
+     - setup
+     - 202.19
+     - 12.60
+     - 93.24
+     - 1.78
+   * - ``evt_valid``
+     - setup
+     - 103.57
+     - 11.83
+     - 47.00
+     - 4.24
+   * - ``desc_ready``
+     - setup
+     - 177.01
+     - 51.38
+     - 76.62
+     - 26.54
+   * - ``rst_n``
+     - setup
+     - 184.41
+     - 53.26
+     - 100.65
+     - 35.79
+   * - ``rst_n``
+     - hold
+     - 214.03
+     - 216.11
+     - 131.46
+     - 119.08
+   * - ``desc_valid``
+     - max delay
+     - 464.45
+     - 553.57
+     - 260.64
+     - 311.88
+   * - ``desc_data``
+     - max delay
+     - 631.25
+     - 539.97
+     - 349.84
+     - 309.39
+   * - ``evt_ready``
+     - max delay
+     - 570.75
+     - 550.78
+     - 315.81
+     - 309.12
+   * - ``evt_credit``
+     - max delay
+     - 651.56
+     - 552.84
+     - 365.87
+     - 324.31
+   * - ``elig_qp``
+     - max delay
+     - 505.51
+     - 532.61
+     - 279.48
+     - 292.23
+   * - ``db_rst_n``
+     - setup
+     - 264.85
+     - 221.60
+     - 145.22
+     - 121.70
+
+Inside the block the reset is distributed by a planned tree from its port
+buffer (Coyote-TXS specification, section 1 GHz grade), since ``rst_n``
+reaches the clock gates' enables, whose clock pins lead their registers. The
+power-up rule for the resets is the same as for the 800 MHz grade (section
+Resets).
+
+.. list-table:: Power of the 1 GHz grade on the workload at TT, run r28, ``make GRADE=coyote_txs_1ghz power-split``
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - mW
+   * - Total
+     - 60.52
+   * - SRAMs, estimate (3.75 mW assumed for each)
+     - 53.04
+   * - Standard cells
+     - 7.48
+   * - of which the context pipeline, the eligibility array, the arbiter
+     - 3.83, 1.09, 0.44
+   * - of which the clock (tree buffers and gates), timing repair buffers,
+       hold buffers
+     - 1.87, 1.06, 0.26
+   * - Leakage, SRAMs included
+     - 1.32
+   * - Static drop, block's share, ``VDD`` and ``VSS`` (limit 3%)
+     - 1.80% (12.6 mV), 1.07%
+
+The standard cells take 7.48 mW at 1 GHz against 5.62 mW at 800 MHz (run
+r10); 25% more clock accounts for most of it, and the rest is the repair
+buffers and SLVT cells that the shorter period asked for. The SRAMs' figure
+is the sign-off's estimate with 3.75 mW assumed for each, their 3 mW at
+800 MHz scaled with the clock.
 
 Pins
 ----

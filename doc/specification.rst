@@ -869,7 +869,8 @@ own (reset to gate enables, reset to registers) at every stage of the flow:
   nearest the root; a leaf is an inverter where the repairs had left the reset
   inverted at those cells;
 - the flow builds the tree before the clock tree, and the later repairs size
-  and buffer it further.
+  and buffer it further; kept as built, with no repair inside it, the tree
+  served the gates worse (run r24).
 
 Layout of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -880,6 +881,11 @@ the 800 MHz grade's settings keep release 1.1's flow:
 - synthesis prices SLVT's leakage at 0.01 in place of 0.04, so that it takes
   SLVT on the paths that need it; placement stops the flow where the share of
   SLVT cells passes 28%;
+- synthesis reads one constraint of the grade for itself alone: it takes
+  ``rst_n`` 745 ps late in place of 560 ps, the 185 ps by which the array's
+  group gates lead their registers after the tree, which its ideal clocks
+  don't show, so that it brings the reset into each gate's enable near the
+  gate; layout and sign-off keep the 560 ps;
 - repair may use SLVT buffers and inverters as well as SLVT logic, for the long
   nets of the reset and the ports; flops and clock cells stay LVT;
 - the reset tree above;
@@ -893,7 +899,7 @@ the 800 MHz grade's settings keep release 1.1's flow:
   so that a grade that misses can still be routed to the end and signed off.
 
 What was tried on the grade, and what each run decided, is in the run records
-r14 to r24.
+r14 to r28; the constraint for synthesis alone (r26) closed it.
 
 Verification
 ------------
@@ -1170,11 +1176,15 @@ Sign-off
 --------
 
 The block is signed off by the installed ``signoff`` command with the
-configuration in ``signoff/``, which includes the specification's limits. On
-each landing, CI runs the bench checks, the bench's planted-fault runs, the
+configuration in ``signoff/``, one for each grade, which includes the
+specification's limits of that grade. On each landing, CI runs the bench
+checks once, under the 800 MHz grade, the bench's planted-fault runs, the
 flow through global placement with the early constraint check, and an
-equivalence check of that netlist against the RTL. ``make signoff`` rebuilds the block from a clean checkout to GDS and
-runs the whole command and the project's own checks. The block is signed off
+equivalence check of that netlist against the RTL, and for the 1 GHz grade
+its design check, its flow through placement with the floorplan and scan
+check, and the early constraint check. ``make signoff`` rebuilds each grade
+from a clean checkout to GDS and runs the whole command and the project's own
+checks. The block is signed off
 when one such run gives ``SIGNOFF PASS`` and those checks pass. Until then each
 miss stands in ``signoff/pending`` with its figure.
 
@@ -1256,3 +1266,38 @@ commit 2ecec0b). Run records are in ``runs/``.
    * - event to eligible, worst run
      - 6 cycles
      - 6 cycles
+
+The 1 GHz grade's figures come from its whole sign-off run r28 on the layout
+of run r27 (commit 2c1d9c6), beside the 800 MHz grade's from run r10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1 GHz grade
+     - 800 MHz grade
+   * - cells after synthesis, placed cells after routing
+     - 74,863, 90,091
+     - 74,380, 88,825
+   * - cell area after routing
+     - 15,117 um2
+     - 14,923 um2
+   * - setup WNS at SS, ``func`` and ``shift``
+     - +10.1 ps, +699.7 ps
+     - +86.9 ps, +941.9 ps
+   * - hold WNS at FF, ``func`` and ``shift``
+     - +11.8 ps, +11.8 ps
+     - +12.0 ps, +12.0 ps
+   * - static IR drop, worst rail (estimate)
+     - 1.80%, with 3.75 mW for each SRAM
+     - 1.45%, with 3 mW for each SRAM
+   * - power on the workload at TT (estimate)
+     - 60.5 mW
+     - 48.3 mW
+   * - standard cells' power on the workload at TT
+     - 7.48 mW
+     - 5.62 mW
+   * - cycles per descriptor, event to eligible
+     - 4.00, 6 cycles
+     - 4.00, 6 cycles

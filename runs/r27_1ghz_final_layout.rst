@@ -57,3 +57,8 @@ setup +7.0 ps and hold +12.0 ps at FF. The tree's registers arrive at 319.3 ps
 on the mean at SS, from -13.4 to +25.3 ps of it. The worst input path at
 global routing was ``desc_ready`` into a descriptor FIFO entry gate's enable,
 a gate enable like the reset's.
+
+The flow's own drop analysis, on its default activity rather than the
+workload, read 3.16% on VDD at SS (19.9 mV) and 1.86% on VSS, and reported
+VDD as over the 3% limit; it does not stop the flow. The sign-off's analysis
+on the workload is in run r28.

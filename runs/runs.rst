@@ -3,7 +3,10 @@ Runs
 
 Each run that decided something has a record beside this table. Slacks are at
 the slow corner for ``clk`` in the functional mode unless the record says
-otherwise. Area is the standard-cell area without the SRAMs.
+otherwise; "(flow)" marks the flow's own timing on its extraction, the others
+are the sign-off's. Area is the standard-cell area without the SRAMs. Runs r01
+to r13 are of the 800 MHz grade and runs r14 to r32 of the 1 GHz grade, at
+its 1.0 ns period, unless the stage names another.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +137,174 @@ otherwise. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 14,923 um2
+   * - r14
+     - caae5cf
+     - global routing (1 GHz grade), stopped
+     - -58.0 ps
+     - -5,488 ps
+     - +10.1 ps at FF (flow)
+     - 0
+     - 
+     - 12,099 um2 at floorplan
+   * - r15
+     - b1ed320
+     - final, then clock tree to final again (r15b)
+     - +1.9 ps (flow); -7.8 ps sign-off (r15b)
+     - 
+     - +12.7 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r16
+     - e972950
+     - final
+     - -4.2 ps (flow)
+     - -15.7 ps
+     - +12.9 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r17
+     - e972950
+     - final
+     - +1.1 ps (flow); -0.25 ps sign-off
+     - 0
+     - +12.0 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r18
+     - e972950
+     - ECO, stopped in round 4
+     - +0.1 ps (flow)
+     - 0
+     - +12.1 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r19
+     - e972950
+     - final
+     - -0.1 ps (flow)
+     - 
+     - +12.4 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r20
+     - 8a0860b
+     - clock tree, stopped
+     - -42.7 ps (flow)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r21
+     - 8a0860b
+     - clock tree, stopped
+     - -60.3 ps (flow)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r22
+     - 8a0860b
+     - final
+     - -13.1 ps (flow)
+     - 
+     - 
+     - 0
+     - 0
+     - 
+   * - r23
+     - 8a0860b
+     - GDS (r17 rebuilt, 800 MHz grade rebuilt)
+     - +1.1 ps (flow)
+     - 0
+     - +12.0 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r24
+     - 8a0860b
+     - global routing, stopped
+     - -65.4 ps (flow)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r25
+     - 8a0860b
+     - whole sign-off of r23
+     - -0.25 ps
+     - -0.25 ps
+     - +11.6 ps at FF
+     - 0
+     - 0
+     - 15,127 um2
+   * - r26
+     - 41dad55
+     - final
+     - +5.8 ps (flow)
+     - 0
+     - +12.3 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r27
+     - 7844fe0
+     - GDS (1 GHz grade)
+     - +7.0 ps (flow)
+     - 0
+     - +12.0 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r28
+     - 2c1d9c6
+     - whole sign-off of r27
+     - +10.1 ps
+     - 0
+     - +11.8 ps at FF
+     - 0
+     - 0
+     - 15,117 um2
+   * - r29
+     - 010ee7a
+     - release sign-off (1 GHz grade), own checks 4 of 8
+     - +10.1 ps
+     - 0
+     - +11.8 ps at FF
+     - 0
+     - 0
+     - 15,117 um2
+   * - r30
+     - 79e1533
+     - CI, 12 of 12 in 719 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r31
+     - e9af1d6
+     - release sign-off (1 GHz grade), own checks 8 of 8
+     - +10.1 ps
+     - 0
+     - +11.8 ps at FF
+     - 0
+     - 0
+     - 15,117 um2
+   * - r32
+     - e9af1d6
+     - CI, 12 of 12 in 522 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -5,8 +5,9 @@ schedules 256 queue pairs, each its own TCP connection, onto one 200 Gb/s
 transmit port: it takes R2T, ACK and completion events from the TCP receive
 engine and doorbells from the host, keeps each queue pair's window, credit and
 R2T bursts, and sends the transmit engine one descriptor every four cycles.
-The block `coyote_txs` is closed flat on ASAP7 at 800 MHz with eight
-`fakeram_256x64` SRAMs.
+The block `coyote_txs` is closed flat on ASAP7 with eight `fakeram_256x64`
+SRAMs in two speed grades: release 1.1's grade at 800 MHz, and since release
+1.2 a grade at 1 GHz in the same outline with the same pins.
 
 ![Routed layout of coyote_txs](doc/images/layout.png)
 
@@ -14,7 +15,9 @@ Routed layout of run r10 (commit e372631), supply wires hidden. The eight
 SRAMs sit flush with the south edge as four mirrored pairs, with the event and
 descriptor pins along that edge.
 
-This README describes release 1.1, which replaces release 1.0 in place: the
+Release 1.2 adds the 1 GHz grade beside the 800 MHz grade, which stays as
+release 1.1 built it (section [Release 1.2](#release-12-the-1-ghz-grade)).
+Release 1.1 replaces release 1.0 in place: the
 outline, pins, clocks, port budgets, SRAMs, supply feed and scan chains are
 release 1.0's, and clock gates in the arbiter and the eligibility array lower
 the standard cells' power. Release 1.1's RTL is frozen at commit 941da05.
@@ -22,7 +25,84 @@ Release 1.0's RTL was frozen at commit fc0514a, and its netlist fixed the
 outline at a die of 270.918 x 137.700 um (37,305 um2, 1.97:1) at 53% starting
 utilization.
 
-## Targets and measured results
+## Release 1.2: the 1 GHz grade
+
+![Routed layout of coyote_txs, 1 GHz grade](doc/images/layout_1ghz.png)
+
+Routed layout of the 1 GHz grade, run r27 (commit 7844fe0), supply wires
+hidden.
+
+Release 1.2 adds `coyote_txs_1ghz`, a speed grade of the same block for a chip
+that clocks its NIC pipeline at 1 GHz (250 million descriptors a second). It
+is the same RTL (frozen at 941da05), bench and reference model, in release
+1.0's outline with the same pins, pin order and abstract, closed at a 1.0 ns
+core clock with its own constraints, layout settings, sign-off configuration
+and hand-off views. The 800 MHz grade stays as release 1.1 built it: the RTL
+did not change, and rebuilt from main its final DEF equals release 1.1's byte
+for byte (MD5 b3df04757511d4cdfda0a1633e287b39, runs r23, r29 and r31).
+
+The 1 GHz grade is signed off at the release bars: on a fresh clone of commit
+e9af1d6, `make signoff SIGNOFF_GRADES=coyote_txs_1ghz SIGNOFF_FLAGS=--release`
+rebuilt the grade to run r27's final DEF byte for byte (MD5
+89c0c935d54899174995ffbeac62d4fe), ended in SIGNOFF PASS with every recorded
+figure equal to `runs/signoff.csv`, and the project's own checks passed on the
+same build (run r31). Nothing stands in the pending list. CI passed 12 of 12
+steps on a fresh clone with `HOME` unset (run r32).
+
+| Target | Specification | 1 GHz grade, measured | Run, commit | Status | 800 MHz grade (run r10) |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.00 ns | WNS +10.1 ps (`func`), +699.7 ps (`shift`) | r28, 2c1d9c6 | met | +86.9 ps at 1.25 ns |
+| Doorbell clock | 2.0 ns, 800 ps in and out | met within the `func` WNS above | r28, 2c1d9c6 | met | met |
+| Scan shift | 10 ns in `shift` | met, +699.7 ps at SS (the crossings' 1.0 ns bound binds) | r28, 2c1d9c6 | met | +941.9 ps |
+| Hold at FF, TT and SS | no negative slack, repaired to 12 ps at FF | +11.8 ps at FF (11.84 ps; the flow reads +12.0 ps), +19.1 at TT, +32.0 at SS | r28, 2c1d9c6 | met | +12.0 ps |
+| Uncertainty | 35 ps setup, 8 ps hold | in the SDC of both modes | r28, 2c1d9c6 | met | the same |
+| Input delay of `evt_valid`, `evt_data`, `desc_ready`, `rst_n` | 560 ps | every path meets it; worst class at the final stage `desc_ready` +13.9 ps, `rst_n` into a gate's enable +7.0 ps | r27, r28 | met | the same budget |
+| Output delay of `desc_valid`, `desc_data`, `evt_ready`, `evt_credit`, `elig_*` | 625 ps | every path meets it, output setup +98.0 ps at SS | r28, 2c1d9c6 | met | the same budget |
+| Longest bound on a crossing | 1.00 ns | 1.0 ns in both modes | r28, 2c1d9c6 | met | 1.25 ns |
+| Clock slew at TT, port skew | 60 ps, 50 ps | 24.4 ps, 25.0 ps | r28, 2c1d9c6 | met | 23.9 ps, 24.8 ps |
+| Static IR drop, 3.75 mW for each SRAM | at most 3% per rail | 1.80% (12.6 mV) on VDD, 1.07% on VSS | r28, 2c1d9c6 | met, estimate (typical-only SRAM view) | 1.45% at 3 mW each |
+| SLVT share | at most 28% of cells | 9.9% after routing (8,889 of 90,091 cells); 9.4% at placement | r31 own checks; r27 | met | 1.1% |
+| Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, power pins on M9 | r28, 2c1d9c6 | met | the same |
+| Outline | die and core of release 1.0, abstract's size, origin and pins equal | 37,305 um2, release 1.0's die and core; abstract's size, origin and 489 pins equal to release 1.0's | r28; r31 own checks | met | the same |
+| Throughput, latency | at most 4.0 cycles per descriptor, 6 cycles event to eligible | 4.00, 6 (bench at `+period_ns=1.0`) | r28, 2c1d9c6 | met in RTL simulation | 4.00, 6 |
+| Cells | 100,000 planned, at most 150,000 synthesized | 74,863 at synthesis, 90,091 placed after routing | r28, 2c1d9c6 | met | 74,380, 88,825 |
+| Testbench, coverage, mutants | every run passes within 40 s, 90% lines and branches, 26 of 30 and 14 of 20 by the main bench | 12 of 12 entries in 22.4 s, 100% of 641 lines and 252 branches, 28 of 30 and 18 of 20 | r28, 2c1d9c6 | met | the same draw |
+| Power on the workload at TT | recorded | 60.5 mW, of which the SRAMs 53.0 (estimate) and the standard cells 7.48 | r28, 2c1d9c6 | recorded, estimate | 48.3 mW, 5.62 |
+| Hand-off views | every view reads back | 8 views and 18 files read back | r31 own checks | met | the same |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS with `--release`, 29 checks passed; the whole run before it passed 28 | r31, e9af1d6; r28 | closed | closed (r13) |
+
+How the grade was closed: the first layout at 1 GHz (r14) stopped at global
+routing at -58 ps, the reset into the clock gates' enables failing at 312 of
+352 gates. The fixes, each in its run record: a planned reset tree and SLVT
+buffers (r15), constraints read on each stage's wires (r16), gates sized by
+their sinks (r17), and the gates' lead on the reset given to synthesis (r26),
+which closed it. Attempts that did not help are recorded too (r18 to r22,
+r24).
+
+Open items of the 1 GHz grade:
+
+- The setup margin is 10.1 ps at SS, on `rst_n` into an array group gate's
+  enable: the gates' clock pins lead their registers by about 185 ps, and the
+  reset's class is the one that binds. What to try next, if a later layout
+  loses the margin: bring the reset into the gates' enables through fewer
+  cells in the RTL's own terms, which needs a proof against release 1.1 and
+  a new 800 MHz layout.
+- Hold at FF reads +11.84 ps in the sign-off, where the flow repairs to 12 ps.
+- The flow's own drop analysis, on its default activity, reads 3.16% on VDD at
+  SS on the final layout (run r27) and prints that it is over 3%; the
+  sign-off's analysis on the workload reads 1.80%. The flow's figure does not
+  stop it.
+- The grade carries the 800 MHz grade's open items on the reset (4 `db_clk`
+  cycles with no margin at power-up), the SPEF (one extraction for rcmax and
+  rcmin), the typical-only SRAM view and the chip-level router run.
+
+Each grade builds alone: `make GRADE=coyote_txs_1ghz` builds the 1 GHz grade
+to GDS in `build/coyote_txs_1ghz/`, `make GRADE=coyote_txs_1ghz views` its
+views, and `make signoff SIGNOFF_GRADES=coyote_txs_1ghz` rebuilds and signs
+off that grade alone; `make` and `make signoff` with no grade take the
+800 MHz grade and both grades.
+
+## Targets and measured results of the 800 MHz grade (release 1.1)
 
 Release 1.1 is signed off at the release bars: on a fresh clone of commit
 f03b23d, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS and the
@@ -33,6 +113,8 @@ stands in the pending list.
 
 Runs r10 to r13 made the same final layout, byte for byte, with the same
 sign-off figures, and the table names the run that made each figure first.
+Release 1.2's scripts rebuild that layout byte for byte (runs r23, r29 and
+r31).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -83,6 +165,23 @@ Open items:
 
 ## Releases
 
+Release 1.2 is commit e9af1d6. It adds the 1 GHz grade (section
+[Release 1.2](#release-12-the-1-ghz-grade)) and leaves the 800 MHz grade as
+release 1.1 built it. What changed besides the grade's own files:
+
+- The layout stages run from shared scripts in `flow/stages/`, each grade with
+  its own settings in `flow/GRADE/`; the 800 MHz grade's settings keep
+  release 1.1's flow, and its rebuild gives release 1.1's final DEF byte for
+  byte.
+- Each stage reports its setup endpoints by path class (reset to gate enables
+  and to registers, input and output ports, SRAM reads, arbiter, P2 to P3,
+  others).
+- The floorplan check follows scan chains through clock inverters, which
+  repair used on one of the 1 GHz grade's chains.
+- CI also runs the 1 GHz grade's design check, flow to placement, floorplan
+  and scan check and early sign-off; `make signoff` rebuilds and signs off
+  both grades.
+
 Release 1.1 is commit f03b23d. It is a drop-in replacement of release 1.0:
 nothing at the pins changed, and `make views` fails if the abstract's size,
 origin or any pin differs from release 1.0's. What changed:
@@ -118,9 +217,13 @@ Its RTL, constraints and layout scripts equal f03b23d's; the two differ in
 the bench, the project's checks and their make targets.
 
 Release 1.0 is commit a02b2a3. The lock now holds the specification's limits
-and the reference model, and no longer the testbench, which has grown since.
-In a checkout of a02b2a3, `signoff lock` compares those two files, which equal
-release 1.0's, and passes. To rebuild it, check out that commit in a fresh
+of both grades, the reference model and the testbench as it has grown. A lock
+check of an older release's commit compares those files with the commit's:
+at f03b23d (release 1.1) it fails only because that commit has no
+`signoff/coyote_txs_1ghz.limits.toml`, and at a02b2a3 also because its
+testbench is release 1.0's; the limits of the 800 MHz grade and the reference
+model equal theirs. Copying the lock's files into such a checkout before a
+run lets its lock check pass. To rebuild it, check out that commit in a fresh
 clone beside this one, link `build/` to an empty folder and run `make signoff
 SIGNOFF_FLAGS=--release`, which rebuilt it in 70 minutes with SIGNOFF PASS in
 run r07, with release 1.0's own bench.
@@ -132,17 +235,22 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks beside the flow through placement, then, side by side, the floorplan
-and scan check with its fault runs, the check for 256x128 SRAMs in every
-netlist, the equivalence proof of the placed netlist against the RTL followed
-by the bench's planted-fault runs, and an early sign-off run on the placed
-DEF. Each step logs into `build/ci`, and the
-run ends with a line `N passed, N failed`. The last CI
-run, on a fresh clone of commit f03b23d with `HOME` unset, passed 8 of 8
-steps in 648 s beside a release run that shared the machine (run r13); the
-function step, with the mutant check, was the longest.
+checks once, under the 800 MHz grade, since both grades share the RTL and the
+bench, beside the 800 MHz grade's flow through placement; then, side by side,
+the floorplan and scan check with its fault runs, the check for 256x128 SRAMs
+in every netlist, the equivalence proof of the placed netlist against the RTL
+followed by the bench's planted-fault runs, and an early sign-off run on the
+placed DEF. For the 1 GHz grade it runs the lock and design checks, the flow
+through placement, the floorplan and scan check and an early sign-off run.
+Each step logs into `build/ci`, and the run ends with a line `N passed, N
+failed` over 12 steps. The last CI run, on a fresh clone of commit e9af1d6
+with `HOME` unset, passed 12 of 12 steps in 522 s (run r32); the function
+step, with the mutant check, was the longest, and its bench ran 16.2 s of
+simulation beside the 1 GHz grade's flow.
 
-`make` builds the layout to GDS. `make signoff` rebuilds it and runs the whole
+`make` builds the 800 MHz grade's layout to GDS, and `make
+GRADE=coyote_txs_1ghz` the 1 GHz grade's. `make signoff` rebuilds both grades,
+one after the other, and for each runs the whole
 sign-off (with `SIGNOFF_FLAGS=--record` it rewrites `runs/signoff.csv`, with
 `--release` it applies the release bars), builds and reads back the views,
 compares the abstract with release 1.0's, and runs the project's own checks
@@ -158,7 +266,8 @@ split of the last sign-off run's power by unit and group.
 ## Hand-off views
 
 `make views` writes the views from the final database into
-`build/coyote_txs/views`: the GDS with the SRAMs as empty cells, the LEF
+`build/coyote_txs/views`, and `make GRADE=coyote_txs_1ghz views` the 1 GHz
+grade's into `build/coyote_txs_1ghz/views` under the same file names: the GDS with the SRAMs as empty cells, the LEF
 abstract, Liberty views of the `func` mode at SS, TT and FF and of the `shift`
 mode at SS and FF, the netlist without physical cells, the SPEF for the
 maximum and minimum RC corners, the SDC of each mode as signed off and as the
@@ -168,7 +277,7 @@ their pins, arcs and worst slacks, fails on any view that it can't read, and
 fails when the abstract's size, origin or pins differ from release 1.0's.
 `make view-faults` shows these checks failing on broken views. The
 [integration notes](doc/integration.rst) say what each view is for and what
-changed for the chip in release 1.1.
+changed for the chip in releases 1.1 and 1.2.
 
 ## What the project needs
 
