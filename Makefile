@@ -9,14 +9,18 @@ include tools/tools.mk
 # Speed grade: coyote_txs is the 800 MHz grade of release 1.1, coyote_txs_1ghz the 1 GHz grade.
 # Each grade has its design description, flow settings, constraints, sign-off configuration and
 # build folder; both share the RTL, the bench and the stage scripts in flow/stages.
+# The late change of release 1.3 is made on each grade's routed database as its own level,
+# coyote_txs_eco and coyote_txs_1ghz_eco, whose BASE_GRADE is the grade it starts from.
 GRADES := coyote_txs coyote_txs_1ghz
+ECO_LEVELS := coyote_txs_eco coyote_txs_1ghz_eco
 GRADE ?= coyote_txs
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE is $(GRADE), not one of $(GRADES))
+ifeq ($(filter $(GRADE),$(GRADES) $(ECO_LEVELS)),)
+$(error GRADE is $(GRADE), not one of $(GRADES) $(ECO_LEVELS))
 endif
 FLOW_DIR := flow/$(GRADE)
 STAGES := flow/stages
 include $(FLOW_DIR)/grade.mk
+BASE_GRADE ?= $(GRADE)
 
 # Read a key of the grade's design description, a list as words
 design_key = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
@@ -31,8 +35,8 @@ BUILD_DIR := build/$(GRADE)
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 THREADS ?= 4
 
-SDC_FILE := constraints/$(GRADE)_func.sdc
-SDC_SHIFT := constraints/$(GRADE)_shift.sdc
+SDC_FILE := constraints/$(BASE_GRADE)_func.sdc
+SDC_SHIFT := constraints/$(BASE_GRADE)_shift.sdc
 SIM_MODELS = $(wildcard model/*.v)
 MACROS := $(call design_key,["macros"])
 PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -84,6 +88,21 @@ route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
+
+# Changed copy of the RTL, model and bench
+# The frozen design's sources stay as they are, and eco/*.patch changes a copy of them. A file of
+# the copy is rewritten only where its content changes, so that no stage runs again for nothing.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-src
+eco-src:
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 -s -d $(ECO_SRC).new < $$patch || { echo "make: $$patch does not apply"; exit 1; }; \
+	done
+	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
+	@echo "make: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
 # Stage signatures
 # A signature holds a hash of the stage's inputs and settings, and is rewritten only when that
