@@ -17,9 +17,26 @@ if [ -z "${SIM_RUN:-}" ]; then
 fi
 
 # Take the runs from the main bench, which starts each of them alone as +test=NAME
-bench=$(python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(b["top"], *b["files"])')
+# DESIGN_JSON names another design description, such as a late change's, whose RTL and bench
+# stand in a changed copy of the sources.
+design=${DESIGN_JSON:-design.json}
+bench=$(python3 -c 'import json, sys; b = json.load(open(sys.argv[1]))["bench"]; print(b["top"], *b["files"])' "$design")
 if [ -z "$bench" ]; then
-  echo "bench faults: design.json names no bench"
+  echo "bench faults: $design names no bench"
+  exit 1
+fi
+
+# Find the folder that holds the RTL's rtl/ folder, since the patches name rtl/FILE
+rtl_root=$(python3 -c '
+import json, os, sys
+roots = {os.path.dirname(os.path.dirname(f)) or "." for f in json.load(open(sys.argv[1]))["files"]}
+print(roots.pop() if len(roots) == 1 else "")' "$design")
+if [ -z "$rtl_root" ]; then
+  echo "bench faults: the RTL of $design does not stand in one rtl folder"
+  exit 1
+fi
+if [ ! -d "$rtl_root/rtl" ]; then
+  echo "bench faults: $rtl_root/rtl cannot be read, so no run can start"
   exit 1
 fi
 
@@ -36,6 +53,19 @@ faults=(
   "next_burst_compare_bit_stuck $bench +test=next_burst_window"
   "completion_credit_test_inverted $bench +test=completion_beside_update"
 )
+
+# The late change's own faults, for its changed copy of the RTL
+if [ "$rtl_root" != "." ]; then
+  faults+=(
+    "eco/dropped_flag_from_tail_writes $bench +test=doorbell_dropped"
+    "eco/dropped_flag_without_update_valid $bench +test=doorbell_dropped"
+    "eco/dropped_flag_meets_any_qp $bench +test=doorbell_dropped"
+    "eco/dropped_flag_clear_wins $bench +test=doorbell_dropped"
+    "eco/dropped_flag_kept_through_core_reset $bench +test=doorbell_dropped"
+    "eco/weight_read_carries_dropped_flag $bench +test=doorbell_dropped"
+  )
+  echo "bench faults: RTL and bench of $design, patches applied in $rtl_root"
+fi
 
 # Patches are read from BENCH_FAULT_DIR when it is set, so that a trial patch needs no entry
 patch_dir=${BENCH_FAULT_DIR:-tests/bench_faults}
@@ -64,8 +94,8 @@ if [ $# -gt 0 ]; then
 fi
 
 # Copy the RTL, the cell models and the benches once, so that edits made meanwhile reach no run
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 source=$build/source
 rm -rf "$source" "$build/baseline"
 mkdir -p "$source" "$build/baseline"
@@ -197,7 +227,7 @@ run_fault() {
 
   if [ ! -f "$patch_dir/$name.patch" ]; then
     echo "MISSED $name: $patch_dir/$name.patch cannot be read" > "$folder/verdict"
-  elif ! patch -p1 -s -f --no-backup-if-mismatch -d "$folder" < "$patch_dir/$name.patch" > "$folder/patch.log" 2>&1; then
+  elif ! patch -p1 -s -f --no-backup-if-mismatch -d "$folder/$rtl_root" < "$patch_dir/$name.patch" > "$folder/patch.log" 2>&1; then
     echo "MISSED $name: the patch does not apply ($(head -1 "$folder/patch.log"))" > "$folder/verdict"
   else
     for file in $rtl_files; do
