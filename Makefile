@@ -20,13 +20,15 @@ endif
 FLOW_DIR := flow/$(GRADE)
 STAGES := flow/stages
 include $(FLOW_DIR)/grade.mk
-BASE_GRADE ?= $(GRADE)
+ifeq ($(filter $(GRADE),$(ECO_LEVELS)),)
+BASE_GRADE := $(GRADE)
+endif
 
 # Read a key of the grade's design description, a list as words
 design_key = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
 
 DESIGN_TOP := $(call design_key,["top"])
-RTL_FILES ?= $(call design_key,["files"])
+RTL_FILES := $(call design_key,["files"])
 BENCH_TOP := $(call design_key,["bench"]["top"])
 BENCH_FILES := $(call design_key,["bench"]["files"])
 BENCH_TIMESCALE := $(call design_key,["bench"]["timescale"])
@@ -47,7 +49,7 @@ PYTHON_EXE ?= python3
 # and the platform bars the narrowest cells for pin access.
 DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
-export GRADE FLOW_DIR SIGNOFF_CONFIG DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT \
+export GRADE BASE_GRADE START_MD5 FLOW_DIR SIGNOFF_CONFIG DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT \
 	GATESIM_CMD SIM_RUN
 export SYNTH_SDC = $(SDC_FILE)
 export SYNTH_SDC_EXTRA
@@ -78,7 +80,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture design ir-map hold-classes power-split liberty-compare release-proofs bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture design ir-map hold-classes power-split liberty-compare release-proofs change-proofs bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -96,12 +98,11 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco-src
 eco-src:
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	@cp -r rtl model tb $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-		patch -p1 -s -d $(ECO_SRC).new < $$patch || { echo "make: $$patch does not apply"; exit 1; }; \
-	done
-	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
+	@copy=$(ECO_SRC).new.$$$$; rm -rf $$copy && mkdir -p $$copy $(ECO_SRC) && cp -r rtl model tb $$copy/ && \
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 -s -d $$copy < $$patch || { echo "make: $$patch does not apply"; rm -rf $$copy; exit 1; }; \
+	done && \
+	rsync -rc --delete $$copy/ $(ECO_SRC)/ && rm -rf $$copy
 	@echo "make: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
 # Stage signatures
@@ -130,14 +131,62 @@ $(BUILD_DIR)/cts.sig: $(BUILD_DIR)/place.odb FORCE
 $(BUILD_DIR)/route.sig: $(BUILD_DIR)/cts.odb FORCE
 	$(call signature,$(ROUTE_INPUTS),$(STAGE_SETTINGS))
 
-$(BUILD_DIR)/eco.sig: $(BUILD_DIR)/route.odb FORCE
-	$(call signature,$(ECO_INPUTS),$(STAGE_SETTINGS))
-
 $(BUILD_DIR)/final.sig: $(BUILD_DIR)/eco.odb FORCE
 	$(call signature,$(FINAL_INPUTS),$(STAGE_SETTINGS))
 
 $(BUILD_DIR)/gds.sig: $(BUILD_DIR)/final.odb FORCE
 	$(call signature,$(GDS_INPUTS),$(MACROS))
+
+# Late change: the start is the base grade's final database, built by the base grade's flow,
+# and the patch is found between the base's netlist and the changed RTL's
+ifneq ($(BASE_GRADE),$(GRADE))
+START_DIR := build/$(BASE_GRADE)
+CHANGE_SOURCES := eco-src
+PATCH_INPUTS = $(START_DIR)/synth.v $(BUILD_DIR)/synth.v flow/eco_patch.py
+CHANGE_INPUTS = $(START_DIR)/final.def $(START_DIR)/scan_chains.txt $(BUILD_DIR)/patch.txt $(ROUTED_SCRIPTS) \
+	$(STAGES)/change.tcl $(FLOW_DIR)/config.tcl
+.PHONY: start start-synth patch check-patch
+start:
+	env -u THREADS $(MAKE) --no-print-directory GRADE=$(BASE_GRADE) gds
+
+start-synth:
+	env -u THREADS $(MAKE) --no-print-directory GRADE=$(BASE_GRADE) synth
+
+$(BUILD_DIR)/synth.sig: | eco-src
+
+$(BUILD_DIR)/patch.sig: $(BUILD_DIR)/synth.v start-synth FORCE
+	$(call signature,$(PATCH_INPUTS),patch boundary registers)
+
+$(BUILD_DIR)/patch.txt: $(BUILD_DIR)/patch.sig
+	@echo "make: functional patch of $(GRADE)"
+	$(PYTHON_EXE) flow/eco_patch.py --base $(START_DIR)/synth.v --new $(BUILD_DIR)/synth.v \
+		--liberty $(PLATFORM)/lib/NLDM --out $@ --verilog $(BUILD_DIR)/patched_base.v 2>&1 | tee $(BUILD_DIR)/patch.log
+
+patch: $(BUILD_DIR)/patch.txt
+
+# Prove the base's netlist with the patch applied equal to the changed RTL's netlist, register by
+# register, since both keep every register's name
+PATCH_PROOF_DIR = $(realpath build)/$(GRADE)/patch_proof
+check-patch: $(BUILD_DIR)/patch.txt
+	@rm -rf $(PATCH_PROOF_DIR) && mkdir -p $(PATCH_PROOF_DIR)/in
+	cp $(BUILD_DIR)/synth.v $(PATCH_PROOF_DIR)/in/changed.v
+	cp $(BUILD_DIR)/patched_base.v $(PATCH_PROOF_DIR)/in/patched.v
+	cd $(PATCH_PROOF_DIR) && $(EQUIV_PAIRED_CMD) in/changed.v in/patched.v 2>&1 | tee run.log
+
+$(BUILD_DIR)/eco.sig: $(BUILD_DIR)/patch.txt start FORCE
+	$(call signature,$(CHANGE_INPUTS),$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sig
+	@echo "make: late change on the final database of $(BASE_GRADE)"
+	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/change.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+else
+$(BUILD_DIR)/eco.sig: $(BUILD_DIR)/route.odb FORCE
+	$(call signature,$(ECO_INPUTS),$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sig
+	@echo "make: ECO on the routed design"
+	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+endif
 
 # Stages
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sig
@@ -160,10 +209,6 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sig
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sig
 	@echo "make: routing"
 	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
-
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sig
-	@echo "make: ECO on the routed design"
-	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sig
 	@echo "make: final checks, extraction and reports"
@@ -319,6 +364,21 @@ release-proofs:
 		fi; \
 	done
 
+# Prove the units that the release 1.3 patch changes equal to the frozen design's, the new output
+# left out and the new input held at 0, and show each proof failing on its fault patch. A fault
+# patch names its unit by its first word, and counts only if the proof finds a difference.
+CHANGE_PROOF_UNITS := txs_eligibility txs_config
+change-proofs: eco-src
+	PROOF_SECONDS=3600 tests/proofs/run_change_proofs.sh $(BUILD_DIR)/change_proofs $(ECO_SRC) $(CHANGE_PROOF_UNITS)
+	@mkdir -p $(BUILD_DIR)/change_faults
+	@for fault in tests/proofs/change_faults/*.patch; do \
+		name=$$(basename $$fault); \
+		tests/proofs/run_change_proofs.sh $(BUILD_DIR)/change_faults $(ECO_SRC) txs_$${name%%_*} change_faults/$$name \
+			| tee $(BUILD_DIR)/change_faults/run.log; \
+		grep -q "^FAIL .*: outputs differ" $(BUILD_DIR)/change_faults/run.log || \
+			{ echo "make: the proof found no difference on $$fault"; exit 1; }; \
+	done
+
 mutant-proofs:
 	tests/mutants/run_proofs.sh $(BUILD_DIR)/mutant_proofs
 	@for fault in tests/mutants/faults/*.patch; do \
@@ -332,7 +392,7 @@ model:
 	model/run_models.sh
 
 # Testbench, one run for each entry of the design description, each ending in BENCH PASS
-bench:
+bench: $(CHANGE_SOURCES)
 	@mkdir -p $(BUILD_DIR)/bench
 	@python3 -c 'import json; [print(a) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
 	while read -r plusargs; do \
@@ -344,8 +404,8 @@ bench:
 	done
 
 # Show each directed queue-state run of the bench failing on its planted RTL fault
-bench-faults:
-	tests/run_bench_faults.sh $(BUILD_DIR)/bench_faults
+bench-faults: $(CHANGE_SOURCES)
+	$(if $(CHANGE_SOURCES),DESIGN_JSON=$(DESIGN_JSON)) tests/run_bench_faults.sh $(BUILD_DIR)/bench_faults
 
 # Lock and design checks of the sign-off command, for a grade whose function checks run under the
 # 800 MHz grade

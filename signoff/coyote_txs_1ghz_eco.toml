@@ -11,8 +11,15 @@ gds = "build/coyote_txs_1ghz_eco/final.gds"
 [frozen]
 start = "build/coyote_txs_1ghz/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "filled in from the first run"
+except = [
+    "_118101_",
+    "_109044_",
+    "_109043_",
+    "_098981_",
+    "_087378_",
+    "u_config.doorbell_dropped_flag$_SDFF_PP0_"
+]
+reason = "The patch sweeps the cells that only drove the four rewired data pins of ERROR bit 5's read path (_118101_, _109044_, _109043_, _098981_, _087378_), and its new flop u_config.doorbell_dropped_flag is a new sink of the clock tree leaf that clocks ERROR[4:0]. Fill is taken out only under new cells."
 
 [[goal]]
 figure = "cells_moved"

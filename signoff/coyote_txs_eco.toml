@@ -11,8 +11,15 @@ gds = "build/coyote_txs_eco/final.gds"
 [frozen]
 start = "build/coyote_txs/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "filled in from the first run"
+except = [
+    "_097556_",
+    "_097555_",
+    "_097554_",
+    "_090559_",
+    "_085220_",
+    "u_config.doorbell_dropped_flag$_SDFF_PP0_"
+]
+reason = "The patch sweeps the cells that only drove the four rewired data pins of ERROR bit 5's read path (_097556_, _097555_, _097554_, _090559_, _085220_), and its new flop u_config.doorbell_dropped_flag is a new sink of the clock tree leaf that clocks ERROR[4:0]. Fill is taken out only under new cells."
 
 [[goal]]
 figure = "cells_moved"
