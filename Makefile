@@ -145,7 +145,7 @@ CHANGE_SOURCES := eco-src
 PATCH_INPUTS = $(START_DIR)/synth.v $(BUILD_DIR)/synth.v flow/eco_patch.py
 CHANGE_INPUTS = $(START_DIR)/final.def $(START_DIR)/scan_chains.txt $(BUILD_DIR)/patch.txt $(ROUTED_SCRIPTS) \
 	$(STAGES)/change.tcl $(FLOW_DIR)/config.tcl
-.PHONY: start start-synth patch check-patch
+.PHONY: start start-synth patch check-patch check-patch-fault
 start:
 	env -u THREADS $(MAKE) --no-print-directory GRADE=$(BASE_GRADE) gds
 
@@ -172,6 +172,18 @@ check-patch: $(BUILD_DIR)/patch.txt
 	cp $(BUILD_DIR)/synth.v $(PATCH_PROOF_DIR)/in/changed.v
 	cp $(BUILD_DIR)/patched_base.v $(PATCH_PROOF_DIR)/in/patched.v
 	cd $(PATCH_PROOF_DIR) && $(EQUIV_PAIRED_CMD) in/changed.v in/patched.v 2>&1 | tee run.log
+
+# Show that the proof fails on a patched netlist whose new flop takes a constant
+check-patch-fault: $(BUILD_DIR)/patch.txt
+	@rm -rf $(PATCH_PROOF_DIR)_fault && mkdir -p $(PATCH_PROOF_DIR)_fault/in
+	cp $(BUILD_DIR)/synth.v $(PATCH_PROOF_DIR)_fault/in/changed.v
+	awk '/doorbell_dropped_flag/ { inside = 1 } inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)"); inside = 0; tied = 1 } \
+		{ print } END { exit !tied }' $(BUILD_DIR)/patched_base.v > $(PATCH_PROOF_DIR)_fault/in/patched.v
+	@if (cd $(PATCH_PROOF_DIR)_fault && $(EQUIV_PAIRED_CMD) in/changed.v in/patched.v > run.log 2>&1); then \
+		echo "make: the patch proof passed on a netlist with the new flop's data tied low"; exit 1; \
+	fi
+	@tail -2 $(PATCH_PROOF_DIR)_fault/run.log
+	@echo "make: the patch proof failed on the tied flop, as it must"
 
 $(BUILD_DIR)/eco.sig: $(BUILD_DIR)/patch.txt start FORCE
 	$(call signature,$(CHANGE_INPUTS),$(STAGE_SETTINGS))
@@ -270,8 +282,10 @@ view-faults:
 	VIEW_TIMING='$(VIEW_TIMING)' flow/checks/run_view_faults.sh $(VIEWS_DIR)
 
 # Checks
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def -j $(THREADS) --out build/signoff/$(GRADE)_early
+# A late change is never placed in CI, so its early run reads the changed RTL's netlist.
+EARLY_INPUT = $(if $(CHANGE_SOURCES),$(BUILD_DIR)/synth.v,$(BUILD_DIR)/place.def)
+early: $(if $(CHANGE_SOURCES),$(BUILD_DIR)/synth.v,place)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(THREADS) --out build/signoff/$(GRADE)_early
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 check-floorplan: place
@@ -285,7 +299,7 @@ check-final: $(BUILD_DIR)/final.odb
 # Look for the withdrawn 256x128 SRAM in every netlist that the flow wrote up to NETLIST_STAGE,
 # which is placement in CI and the views in the sign-off
 NETLIST_STAGE ?= place
-check-netlists: place
+check-netlists: $(if $(CHANGE_SOURCES),$(BUILD_DIR)/patch.txt,place)
 	flow/checks/check_netlists.sh $(BUILD_DIR) $(NETLIST_STAGE)
 
 # Show that each floorplan and netlist check fails on its planted fault
@@ -407,13 +421,13 @@ bench: $(CHANGE_SOURCES)
 bench-faults: $(CHANGE_SOURCES)
 	$(if $(CHANGE_SOURCES),DESIGN_JSON=$(DESIGN_JSON)) tests/run_bench_faults.sh $(BUILD_DIR)/bench_faults
 
-# Lock and design checks of the sign-off command, for a grade whose function checks run under the
-# 800 MHz grade
-design:
+# Lock and design checks of the sign-off command, for a level whose function checks run under
+# another
+design: $(CHANGE_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE)_design
 
 # Function checks of the sign-off command
-function:
+function: $(CHANGE_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Every check of the sign-off command, both modes and every corner
@@ -422,16 +436,20 @@ SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE)
 
-# Rebuild each grade to GDS and judge it, one grade after the other, every step run even after a
-# failure; SIGNOFF_GRADES=coyote_txs_1ghz takes one grade alone
-# Each step runs at its grade's own thread count: the THREADS that this make exports is taken out
+# Rebuild each grade to GDS and judge it, then each late change on its grade's final database, one
+# level after the other, every step run even after a failure; SIGNOFF_GRADES=coyote_txs_eco takes
+# one level alone
+# Each step runs at its level's own thread count: the THREADS that this make exports is taken out
 # of the step's environment, and only a THREADS given on the command line reaches it.
 SIGNOFF_STEPS := gds signoff-run views check-final check-netlists scan-shift reset-xcheck sim-faults
-SIGNOFF_GRADES ?= $(GRADES)
+CHANGE_STEPS := check-patch check-patch-fault
+SIGNOFF_GRADES ?= $(GRADES) $(ECO_LEVELS)
 signoff:
 	@passed=0; failed=0; \
 	for grade in $(SIGNOFF_GRADES); do \
-		for step in $(SIGNOFF_STEPS); do \
+		steps="$(SIGNOFF_STEPS)"; \
+		case " $(ECO_LEVELS) " in *" $$grade "*) steps="$$steps $(CHANGE_STEPS)";; esac; \
+		for step in $$steps; do \
 			echo "signoff: $$grade $$step"; \
 			if env -u THREADS $(MAKE) --no-print-directory GRADE=$$grade $$step NETLIST_STAGE=views; then passed=$$((passed + 1)); \
 			else failed=$$((failed + 1)); echo "signoff: $$grade $$step failed"; fi; \
@@ -441,20 +459,23 @@ signoff:
 	test $$failed -eq 0
 
 # Continuous integration
-# The function checks run once, under the 800 MHz grade, since both grades share the RTL and the
-# bench. They run beside the 800 MHz flow to placement, and the checks of its placed design then
-# run side by side in three chains. The 1 GHz grade adds its design check, its flow to placement,
-# and then its floorplan and scan check and its early sign-off run. Each step writes its own log,
-# and every step runs even after another fails. A step whose placement failed is counted as
-# failed, not run.
+# The function checks run once, on the changed copy of the 800 MHz grade's late change, whose RTL,
+# model and bench are the frozen ones with the patches applied; the frozen base has only its lock
+# and design checks. Both grades' flows run to placement, and the checks of each placed design then
+# run side by side. Each late change is checked at netlist level, the base netlist with its patch
+# proved equal to the changed RTL's, and has its early sign-off run on that netlist. Each step
+# writes its own log, and every step runs even after another fails. A step whose placement failed
+# is counted as failed, not run.
 CI_DIR = build/ci
-CI_CHAINS := "check-floorplan check-netlists check-faults" "equiv bench-faults" "early"
+CI_CHAINS := "check-floorplan check-netlists check-faults" "equiv" "early"
 CI_GRADE := coyote_txs_1ghz
 CI_GRADE_CHAIN := check-floorplan early
-CI_STEP_COUNT := 12
+CI_CHANGE_CHAIN := check-patch check-patch-fault early
+CI_STEP_COUNT := 20
 SIGNOFF_JOBS ?= 6
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco-src
 	@begin=$$(date +%s); \
 	run_step() { \
 		label=$$1; shift; \
@@ -474,13 +495,20 @@ ci:
 			else run_step $$prefix$$step GRADE=$$grade $$step; fi; \
 		done; \
 	}; \
-	run_step function function & \
-	run_step 1ghz-design GRADE=$(CI_GRADE) design & \
-	run_step place place; \
-	for chain in $(CI_CHAINS); do \
-		run_after place coyote_txs "" $$chain & \
-	done; \
-	( run_step 1ghz-place GRADE=$(CI_GRADE) place; run_after 1ghz-place $(CI_GRADE) 1ghz- $(CI_GRADE_CHAIN) ) & \
+	run_step function GRADE=coyote_txs_eco function & \
+	( run_step design design; run_step 1ghz-design GRADE=$(CI_GRADE) design; \
+		run_step change-proofs GRADE=coyote_txs_eco change-proofs; \
+		run_step eco-bench-faults GRADE=coyote_txs_eco bench-faults ) & \
+	( run_step place place; \
+		for chain in $(CI_CHAINS); do \
+			run_after place coyote_txs "" $$chain & \
+		done; \
+		run_after place coyote_txs_eco eco- $(CI_CHANGE_CHAIN) & \
+		wait ) & \
+	( run_step 1ghz-place GRADE=$(CI_GRADE) place; \
+		run_after 1ghz-place $(CI_GRADE) 1ghz- $(CI_GRADE_CHAIN) & \
+		run_after 1ghz-place coyote_txs_1ghz_eco 1ghz-eco- $(CI_CHANGE_CHAIN) & \
+		wait ) & \
 	wait; \
 	passed=$$(find $(CI_DIR) -name '*.passed' | wc -l); \
 	echo "ci: took $$(( $$(date +%s) - begin )) s"; \
