@@ -647,7 +647,7 @@ proc route_changes {round} {
             incr rerouted
         }
     }
-    puts "change: round $round routes [llength [dict keys $::touched]] start nets again, $rerouted of them wired"
+    puts "change: round $round routes [llength [dict keys $::touched]] nets again, $rerouted of them wired before"
     global_route -end_incremental
     set ::dropped_fill [restore_fill $round]
     check_placement -verbose
@@ -681,18 +681,19 @@ report_slack patch
 report_path_classes patch
 
 # Repair on the new nets alone: limits and setup, then hold on the new paths and scan hops
-proc count_added {} {
-    set count 0
+proc new_cells {} {
+    set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $::start_status [$inst getName]] && ![regexp $::fill_pattern [[$inst getMaster] getName]]} {
-            incr count
+            dict set cells [$inst getName] [[$inst getMaster] getName]
         }
     }
-    return $count
+    return $cells
 }
 foreach {round steps} {repair {design setup} hold {hold}} {
-    set before [count_added]
+    set before [new_cells]
     remove_fill
+    set touched {}
     global_route -start_incremental
     foreach step $steps {
         switch $step {
@@ -709,19 +710,38 @@ foreach {round steps} {repair {design setup} hold {hold}} {
             }
         }
     }
+
+    # Route again only the nets of the cells that this round added or resized
+    set after [new_cells]
+    set changed 0
     set added {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $start_status [$inst getName]] && ![regexp $fill_pattern [[$inst getMaster] getName]]} {
-            lappend added $inst
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && ![string match eco_* [$net getName]]} {
-                    dict set touched [$net getName] 1
-                }
+    dict for {name master} $after {
+        set inst [$block findInst $name]
+        lappend added $inst
+        if {[dict exists $before $name] && [dict get $before $name] eq $master} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
             }
         }
     }
-    puts "change: $round added [expr {[count_added] - $before}] cells"
+    set gone 0
+    foreach name [dict keys $before] {
+        if {![dict exists $after $name]} {
+            incr gone
+        }
+    }
+    puts "change: $round added or resized $changed cells and removed $gone"
+    if {$changed == 0 && $gone == 0} {
+        global_route -end_incremental
+        set dropped_fill [restore_fill $round]
+        puts "change: $round changed nothing, so nothing is routed again"
+        continue
+    }
     legalize_new
     route_changes $round
     extract_for_timing change_$round
