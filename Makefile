@@ -37,6 +37,7 @@ BUILD_DIR := build/$(GRADE)
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 THREADS ?= 4
 
+PIN_ORDER := flow/$(BASE_GRADE)/pin_order.txt
 SDC_FILE := constraints/$(BASE_GRADE)_func.sdc
 SDC_SHIFT := constraints/$(BASE_GRADE)_shift.sdc
 SIM_MODELS = $(wildcard model/*.v)
@@ -254,7 +255,7 @@ views: $(BUILD_DIR)/final.gds
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_rcmin.spef
 	cp $(SDC_FILE) $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
 	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc
-	cp $(FLOW_DIR)/pin_order.txt $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
+	cp $(PIN_ORDER) $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.txt
 	@for view in $(VIEW_CONSTRAINTS); do \
 		echo "make: resolved constraints, $${view%:*} mode at the $${view#*:} corner"; \
 		log=$(VIEWS_DIR)/logs/$${view/:/_}_constraints.log; \
@@ -293,7 +294,8 @@ check-floorplan: place
 
 # Hold the final layout to the same targets
 check-final: $(BUILD_DIR)/final.odb
-	CHECK_DEF=$(BUILD_DIR)/final.def openroad -no_init -threads $(THREADS) -exit flow/checks/check_floorplan.tcl 2>&1 | \
+	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_PIN_ORDER=$(PIN_ORDER) CHECK_FLOW_DIR=$(FLOW_DIR) \
+		openroad -no_init -threads $(THREADS) -exit flow/checks/check_floorplan.tcl 2>&1 | \
 		tee $(BUILD_DIR)/check_final.log
 
 # Look for the withdrawn 256x128 SRAM in every netlist that the flow wrote up to NETLIST_STAGE,

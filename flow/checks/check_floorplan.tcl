@@ -13,6 +13,8 @@ set build_dir [setting BUILD_DIR build/$grade]
 set def_file [setting CHECK_DEF $build_dir/place.def]
 set synth_netlist [setting CHECK_NETLIST $build_dir/synth.v]
 set flow_dir [setting CHECK_FLOW flow]
+set grade_dir [setting CHECK_FLOW_DIR $flow_dir/$grade]
+set pin_order_file [setting CHECK_PIN_ORDER $grade_dir/pin_order.txt]
 set unstitched [setting CHECK_UNSTITCHED 0]
 
 set failures 0
@@ -46,7 +48,7 @@ if {![info exists ::env(FLOW_HOME)]} {
     unreadable "FLOW_HOME is not set"
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach file [list $def_file $synth_netlist $flow_dir/$grade/pin_order.txt] {
+foreach file [list $def_file $synth_netlist $pin_order_file] {
     if {![file readable $file]} {
         unreadable "$file cannot be read"
     }
@@ -305,7 +307,7 @@ judge "pin sides" [expr {![llength $problems]}] \
 # Read the south edge's order from the pin-order file
 set order {}
 set edge ""
-set file [open $flow_dir/$grade/pin_order.txt]
+set file [open $pin_order_file]
 foreach line [split [read $file] \n] {
     set line [string trim $line]
     if {$line in {south north west east}} {
@@ -452,9 +454,9 @@ judge "power layers" [expr {![llength $problems]}] \
 
 # Read the flops the flow leaves without scan, each with its reason
 set exempt {}
-if {[file readable $flow_dir/$grade/config.tcl]} {
+if {[file readable $grade_dir/config.tcl]} {
     set settings [interp create]
-    if {[catch {$settings eval [list source $flow_dir/$grade/config.tcl]} message]} {
+    if {[catch {$settings eval [list source $grade_dir/config.tcl]} message]} {
         unreadable "config.tcl: $message"
     }
     if {[$settings eval {info exists scan_exempt}]} {
