@@ -29,3 +29,18 @@ coyote_txs_1ghz,setup_slack_ns,0.010074
 coyote_txs_1ghz,synth_cells,74863
 coyote_txs_1ghz,timed_endpoints,102989
 coyote_txs_1ghz,wire_length_um,929103
+coyote_txs_1ghz_eco,bench_cycles_per_descriptor,4
+coyote_txs_1ghz_eco,bench_event_to_eligible_cycles,6
+coyote_txs_1ghz_eco,cell_area_um2,15166.5
+coyote_txs_1ghz_eco,core_area_um2,35558.8
+coyote_txs_1ghz_eco,die_area_um2,37305.4
+coyote_txs_1ghz_eco,excepted_endpoints,148
+coyote_txs_1ghz_eco,exceptions,13
+coyote_txs_1ghz_eco,hold_slack_ns,0.011854
+coyote_txs_1ghz_eco,max_delays_ns,1
+coyote_txs_1ghz_eco,period_ns,1
+coyote_txs_1ghz_eco,power_mw,60.5439
+coyote_txs_1ghz_eco,setup_slack_ns,0.008422
+coyote_txs_1ghz_eco,synth_cells,75038
+coyote_txs_1ghz_eco,timed_endpoints,102994
+coyote_txs_1ghz_eco,wire_length_um,946099
