@@ -81,7 +81,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture design ir-map hold-classes power-split liberty-compare release-proofs change-proofs bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture change-map design ir-map hold-classes power-split liberty-compare release-proofs change-proofs bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -313,6 +313,12 @@ picture: $(BUILD_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(BUILD_DIR)/layout_full.png \
 		openroad -no_init -exit flow/picture.tcl
 	convert $(BUILD_DIR)/layout_full.png -resize 800x -colors 64 doc/images/layout$(IMAGE_SUFFIX).png
+
+# Draw where a late change's new cells stand: the patch red, tap buffers blue, repair orange,
+# the new flop green
+change-map: $(BUILD_DIR)/final.odb
+	$(PYTHON_EXE) flow/change_map.py --def $(BUILD_DIR)/final.def --changes $(BUILD_DIR)/change.txt \
+		--macro-lef $(PLATFORM)/lef/$(firstword $(MACROS)).lef --out doc/images/change$(IMAGE_SUFFIX:_eco=).png
 
 # Draw each rail's static drop from the sign-off run's analysis, at the typical corner's supply
 IR_DIR ?= build/signoff/$(GRADE)/ir
