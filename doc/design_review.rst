@@ -515,3 +515,89 @@ The plan of release 1.2, which adds a 1 GHz grade of the block beside the
        scan check and an early sign-off run.
      - CI's run time and the bench's time in runs r30 and r32 (12 of 12
        steps in 522 s, bench 16.2 s)
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, a late change of function made by ECO on the routed
+databases of both grades, was reviewed in the same way before its first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.3-1
+     - The 1 GHz grade's worst path is ``rst_n`` into the enable of an array
+       group gate, at +10.1 ps in sign-off. The flag reads all 256 enables, so
+       the patch lands among the group gates and their tree leaves; a 256-way
+       select puts 128 loads on ``doorbell_qp[0]``, which also feeds the tail
+       and group gates; and an incremental route moves neighbouring wires.
+     - serious
+     - The select is 16 group-local selects joined by a 16-input OR. The
+       patch taps only register outputs and ports, never a net inside the
+       start's logic, and a tap gets the smallest buffer at its driver where
+       the driver has under 150 ps of slack or the tap adds more than two
+       loads or 80 um of wire. Only the patch's nets and the start nets whose
+       pins changed are routed again. The reset and doorbell into gate enables
+       and the flag are path classes of their own.
+     - the path classes before and after in run r33 (1 GHz: reset into gate
+       enables +7.0 to +6.7 ps in the flow) and the sign-off's ``slack``
+       check of runs r35 and r36 (1 GHz +8.4 ps, on the same reset path); the
+       router's moves of other nets were not held (1,977 nets rerouted at
+       1 GHz)
+   * - 1.3-2
+     - QP 4 is disabled; in the cycle in which P3 enables QP 200 the core
+       takes a doorbell for QP 4. An OR of the tail writes reads 1 (QP 200's
+       tail is cleared) and misses the drop. Without ``update_valid``, a ring
+       just after an enable that was written sets the flag, since
+       ``update_enable`` and ``update_qp`` stay held.
+     - serious
+     - The flag is formed from its own terms, with ``update_valid``. The
+       directed run sweeps a disabled QP's doorbell over the cycles around
+       another QP's enable and disable, rings just after an enable with the
+       pipeline idle, and makes an access in the first cycle after each reset.
+     - the bench's run ``doorbell_dropped``, which fails on six planted
+       faults of the changed RTL, among them the flag taken from the tail
+       writes and the flag without ``update_valid``
+       (``make GRADE=coyote_txs_eco bench-faults``)
+   * - 1.3-3
+     - The grade's ECO rounds lock only cells whose master is unchanged, so a
+       resized start cell moves; they take out all fill, run repair over the
+       whole block and repair hold everywhere to 12 ps. In r27 they added
+       1,502 and 115 cells.
+     - serious
+     - The late change has its own step. Every start cell and net is
+       dont-touch, the new cells are legalized alone with every start cell
+       locked, fill gives way only under new cells, and hold is repaired on
+       the new paths and scan hops alone.
+     - the ``frozen`` check and the goals of runs r35 and r36: 0 cells moved
+       and 0 resized, 572 cells added at 1 GHz, 5 removed at each grade
+   * - 1.3-4
+     - CI has only placed databases, whose DEF never has the release's MD5
+       and which lack the final nets that the patch connects to; a second
+       function step would repeat the bench and mutants.
+     - minor
+     - CI runs the function checks once, on the changed copy, and only
+       ``lock`` and ``design`` on the frozen grades. It proves the base
+       netlist with its patch equal to the changed RTL's netlist, with no MD5
+       guard, and leaves the ECO on the routed database to ``make signoff``.
+     - CI's steps and time in its run record (r38)
+   * - 1.3-5
+     - A proof with bit 5 left out drops ``read_data[5]``, which also carries
+       ``r2t_weight[5]``; raising ``ERROR_BITS`` to 6 widens the error ports of
+       other units; a thirteenth bench entry fails the design check.
+     - serious
+     - ``ERROR_BITS`` stays 5 and ``txs_config`` has an input of its own. The
+       changed units are proved equal to the frozen ones at every output,
+       ``read_data[5]`` included, with the new input held at 0. The directed
+       run is chained behind the ``config`` entry and reads ``CLASS_WEIGHT``
+       with bit 5 of a weight set.
+     - ``make change-proofs``: ``txs_eligibility`` equal in 32 s and
+       ``txs_config`` in under a second, and each proof fails on its fault
+       patch; the sign-off's ``design`` and ``bench`` checks of runs r35 and
+       r36

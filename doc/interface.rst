@@ -315,7 +315,9 @@ A doorbell is one 64-bit word on ``db_data``.
      - reserved
 
 The doorbell FIFO holds 8 doorbells. When the core takes a doorbell, the QP's
-SQ tail is set to the value given. A doorbell for a disabled QP is dropped. The
+SQ tail is set to the value given. A doorbell for a disabled QP is dropped, and
+so is one that the core takes in the cycle of an enable or a disable of the same
+QP. Each dropped doorbell sets bit 5 of ``ERROR``. The
 tail must stay below ``sq_size``. At most ``sq_size - 1`` commands may be posted
 and not yet completed, because a tail equal to the head reads as an empty SQ.
 
@@ -552,6 +554,15 @@ is rejected as above). To reuse a QP for a new connection:
 A doorbell of the old connection that is still in the doorbell FIFO when the
 QP is enabled again would otherwise set the new connection's tail.
 
+A driver that rings the QP before step 3 has seen the enable bit, or while
+another thread disables it, loses that doorbell, and the SQ then waits for a
+tail that never comes. Bit 5 of ``ERROR`` shows such a loss. After you reuse
+QPs, read ``ERROR``. If bit 5 is set, clear it by writing 1 to it, then ring
+every enabled QP that you rang since the last read again with its newest tail.
+A second doorbell with an unchanged tail changes nothing, so ringing again is
+always safe. The bit does not name the QP, because more than one doorbell can
+be dropped between two reads.
+
 Global registers
 ----------------
 
@@ -570,7 +581,7 @@ Global registers
      - grants in a row for each class
    * - 0x01
      - ``ERROR``
-     - ``[4:0]``
+     - ``[5:0]``
      - 0
      - sticky flags, a write of 1 clears a flag
    * - 0x02
@@ -580,8 +591,20 @@ Global registers
      - read only
 
 ``ERROR`` bit 0 is a rejected R2T, bit 1 a rejected configuration write, bit 2
-an unknown event type, bit 3 an R2T beyond the credits, and bit 4 an invalid
-target or register. A write of ``CLASS_WEIGHT`` with a weight of 0 is rejected
+an unknown event type, bit 3 an R2T beyond the credits, bit 4 an invalid
+target or register, and bit 5 a dropped doorbell.
+
+Bit 5 is set at the edge that ends each cycle in which the core takes a
+doorbell from the doorbell FIFO that does not set its QP's SQ tail. That is a
+doorbell for a disabled QP, or one that meets an enable or a disable of the
+same QP in the same cycle. An enable or disable of another QP in that cycle
+does not matter: a doorbell for a disabled QP sets the bit, and one for an
+enabled QP does not. A doorbell taken once an enable has been written sets the
+tail and leaves the bit alone, also while the pipeline is idle and still holds
+that enable. Like bits 0 to 4, the bit is cleared by a write of 1 with byte
+enable 0 set, a set in the cycle of its clear wins, and a core reset clears it.
+A doorbell reset leaves it as it is. Bit 5 of ``ERROR`` appears from release
+1.3 on; earlier releases read it as 0. A write of ``CLASS_WEIGHT`` with a weight of 0 is rejected
 as a whole and sets bit 1. Reads and writes of other registers set bit 4, and a read of one returns 0.
 
 Scheduling
@@ -651,7 +674,8 @@ Where requests meet
      - all three are merged: the tail from the doorbell, the head from the
        build, and the credit plus the completion's count less the build's one
    * - an enable or disable and a doorbell or completion in one cycle on one QP
-     - the enable or disable wins, and the doorbell or completion is dropped
+     - the enable or disable wins, and the doorbell or completion is dropped.
+       A dropped doorbell sets bit 5 of ``ERROR``
    * - an R2T while the QP's table entry is busy
      - the R2T waits in the wait queue behind the QP's older R2Ts
    * - a configuration read and a build for the last free FIFO entry

@@ -901,6 +901,102 @@ the 800 MHz grade's settings keep release 1.1's flow:
 What was tried on the grade, and what each run decided, is in the run records
 r14 to r28; the constraint for synthesis alone (r26) closed it.
 
+Release 1.3: dropped doorbell flag
+----------------------------------
+
+Release 1.3 adds bit 5 of ``ERROR``, which is set for each doorbell that the
+core takes without setting its QP's SQ tail (Coyote-TXS interface, section
+Global registers). It is a late change, made on the routed databases of both
+grades by an engineering change order (ECO): release 1.1's 800 MHz grade and
+release 1.2's 1 GHz grade keep every placed cell, their clock trees and the
+reset tree, and take the change as new cells and wires. Nothing else that you
+see at the ports changes. With bit 5 left out, every output in every cycle
+equals release 1.1's.
+
+The flag lands in two units. ``txs_eligibility`` gets the output
+``doorbell_dropped``, formed from its own terms:
+
+::
+
+    doorbell_valid & ~(enable[doorbell_qp] & ~(update_valid & (update_qp == doorbell_qp)
+                                                & (update_enable | update_disable)))
+
+The tail writes of the array can't serve, because an enable of another QP in
+the same cycle also writes a tail. ``update_valid`` is in the term, because
+``update_enable`` and ``update_qp`` stay held after an operation has left P3.
+The enable is selected by 16 selects, one in each group of 16 QPs, joined by a
+16-input OR, so that no wire crosses the array for it. ``ERROR_BITS`` stays 5,
+so the error ports of the other units stay as they are. ``txs_config`` gets the
+input ``doorbell_dropped`` and one flop, ``doorbell_dropped_flag``, with the
+set, clear and reset rules of bits 0 to 4, and bit 5 of its read data carries
+the flag on a read of ``ERROR``. The flag is set at the edge that ends the
+cycle in which the doorbell is taken, with no register stage after the OR: the
+flag's path met both clocks in the ECO (section Measured results of the late
+change below).
+
+How the repository holds it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen design's RTL, model, bench, constraints and flow stay on main as
+they were, so that ``make`` rebuilds both released databases byte for byte.
+The change is three patches in ``eco/``: ``rtl.patch``, ``model.patch`` and
+``tb.patch``. ``make eco-src`` applies them to a copy in ``build/eco/src``.
+Each grade's late change is a level of its own, ``coyote_txs_eco`` and
+``coyote_txs_1ghz_eco``, with its design description in ``designs/``, its
+settings in ``flow/coyote_txs_eco/`` or ``flow/coyote_txs_1ghz_eco/`` (the
+grade's own, and those of the change), its sign-off configuration with the
+grade's limits, and its build folder. The levels keep the grades' constraints.
+
+The ECO
+~~~~~~~
+
+Each level's ECO runs in these steps:
+
+1. The changed RTL is synthesized with the grade's script and settings.
+2. ``flow/eco_patch.py`` finds the patch between the grade's netlist and the
+   changed one. Synthesis of the whole block redistributes logic far from the
+   change (the changed 800 MHz netlist has 74,184 cells against the grade's
+   74,388, for a change of about 400), so the two netlists are compared by
+   function: both are
+   simulated on the same 4,096 random values of every port and register
+   output, in lane groups with 1/32 to 31/32 of ones so that wide decodes such
+   as a register index are met. A register input whose value differs has
+   changed. What the new flop reaches is taken as changed whatever the values
+   show, since a rare condition can hide it. The patch copies the fan-in cones
+   of the changed and new registers back to register outputs and ports. It
+   taps no net inside a cone of the start, whose logic can be slow and timed
+   near its limit, and a net that is almost always 0 or 1 on the random values
+   is never taken as equal to another. The cells that only drove the rewired
+   pins are swept. The patch is a readable list (``patch.txt``), and the base
+   netlist with the patch applied is proved equal to the changed netlist,
+   register by register (``make check-patch``).
+3. ``flow/stages/change.tcl`` checks that the start's final DEF has the
+   release's MD5 and stops if not. It adds the patch to the routed database.
+   The new flop is a scan flop, clocked from the leaf that clocks
+   ``ERROR[4:0]``, and takes the reset from the leaf ahead of their reset
+   logic, through an inverter of its own where the leaf has the other
+   polarity. It is stitched into the chain ahead of the nearest register on
+   that leaf, so one chain grows by one flop.
+4. Each new cell is placed where the other pins of its nets pull it, and the
+   new cells are legalized alone, every start cell locked. Fill is taken out
+   only under new cells; the rest of the start's fill is put back in place.
+5. A tap on a start net gets the smallest buffer at the net's driver where
+   the driver has less than 150 ps of setup slack in the start, or the tap
+   adds more than two loads or reaches more than 80 um, so that the start's
+   paths see one small load.
+6. Repair is the ECO's own: every start cell and net is dont-touch, so it
+   sizes and buffers only the patch. It repairs limits and setup, then hold to
+   12 ps on the new paths and the scan hops.
+7. Only the new nets and the start nets whose pins changed lose their wires
+   and are routed again, with antenna repair and fill after.
+8. Timing is read by path class on extracted wires after the patch and after
+   each repair, beside the start's. The reset into the gate enables, the
+   doorbell into the gate enables and the flag's path are classes of their
+   own.
+
+CI proves the patch at netlist level and runs the early sign-off on the
+changed netlist. The ECO on the routed database runs in ``make signoff``.
+
 Verification
 ------------
 
