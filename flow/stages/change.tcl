@@ -532,6 +532,21 @@ foreach inst $added {
         }
     }
 }
+proc buffer_tap {net_name iterms} {
+    set net [$::block findNet $net_name]
+    lassign [pin_point [driver_of $net]] x y
+    set keep [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $::change_tap_buffer -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name eco_tap -net_name eco_tap_net]
+    $net setDoNotTouch $keep
+    lappend ::tap_buffers [get_full_name $buffer]
+    lappend ::added [$::block findInst [get_full_name $buffer]]
+    dict set ::buffered_taps $net_name 1
+    dict set ::touched $net_name 1
+}
+set buffered_taps {}
 dict for {net_name iterms} $tapped {
     set driver [driver_of [$block findNet $net_name]]
     if {$driver eq "" || ![dict exists $start_slack $net_name]} {
@@ -548,11 +563,7 @@ dict for {net_name iterms} $tapped {
     if {$slack > $change_tap_slack && [llength $iterms] <= $change_tap_loads && $reach <= $change_tap_reach} {
         continue
     }
-    set buffer [insert_buffer -buffer_cell $change_tap_buffer -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_tap -net_name eco_tap_net]
-    lappend tap_buffers [get_full_name $buffer]
-    lappend added [$block findInst [get_full_name $buffer]]
+    buffer_tap $net_name $iterms
     puts [format "change: tap on %s at %.1f ps, buffered at its driver for %d loads up to %.1f um away" \
         $net_name $slack [llength $iterms] $reach]
 }
@@ -679,6 +690,50 @@ route_changes patch
 extract_for_timing change_patch
 report_slack patch
 report_path_classes patch
+
+# Buffer the taps whose start net breaks a slew or load limit on the extracted wires
+proc violating_pins {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set late_taps {}
+foreach pin_name [violating_pins] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+        continue
+    }
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $tapped $net_name] && ![dict exists $buffered_taps $net_name]} {
+        dict set late_taps $net_name 1
+    }
+}
+if {[dict size $late_taps]} {
+    remove_fill
+    set touched {}
+    global_route -start_incremental
+    foreach net_name [dict keys $late_taps] {
+        set iterms {}
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            if {[$iterm isInputSignal] && ![dict exists $start_status [[$iterm getInst] getName]]} {
+                lappend iterms $iterm
+            }
+        }
+        buffer_tap $net_name $iterms
+        puts "change: tap on $net_name breaks a limit on the extracted wires, buffered for [llength $iterms] loads"
+    }
+    legalize_new
+    route_changes taps
+    extract_for_timing change_taps
+    report_slack taps
+    report_path_classes taps
+}
+puts "change: [dict size $late_taps] taps buffered for a limit on the extracted wires"
 
 # Repair on the new nets alone: limits and setup, then hold on the new paths and scan hops
 proc new_cells {} {
