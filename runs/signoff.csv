@@ -39,8 +39,23 @@ coyote_txs_1ghz_eco,exceptions,13
 coyote_txs_1ghz_eco,hold_slack_ns,0.011854
 coyote_txs_1ghz_eco,max_delays_ns,1
 coyote_txs_1ghz_eco,period_ns,1
-coyote_txs_1ghz_eco,power_mw,60.5439
-coyote_txs_1ghz_eco,setup_slack_ns,0.008422
+coyote_txs_1ghz_eco,power_mw,60.544
+coyote_txs_1ghz_eco,setup_slack_ns,0.008991
 coyote_txs_1ghz_eco,synth_cells,75038
 coyote_txs_1ghz_eco,timed_endpoints,102994
-coyote_txs_1ghz_eco,wire_length_um,946099
+coyote_txs_1ghz_eco,wire_length_um,946107
+coyote_txs_eco,bench_cycles_per_descriptor,4
+coyote_txs_eco,bench_event_to_eligible_cycles,6
+coyote_txs_eco,cell_area_um2,14966.6
+coyote_txs_eco,core_area_um2,35558.8
+coyote_txs_eco,die_area_um2,37305.4
+coyote_txs_eco,excepted_endpoints,148
+coyote_txs_eco,exceptions,13
+coyote_txs_eco,hold_slack_ns,0.011988
+coyote_txs_eco,max_delays_ns,1.25
+coyote_txs_eco,period_ns,1.25
+coyote_txs_eco,power_mw,48.3135
+coyote_txs_eco,setup_slack_ns,0.085415
+coyote_txs_eco,synth_cells,74176
+coyote_txs_eco,timed_endpoints,102994
+coyote_txs_eco,wire_length_um,940367
