@@ -430,6 +430,126 @@ buffers and SLVT cells that the shorter period asked for. The SRAMs' figure
 is the sign-off's estimate with 3.75 mW assumed for each, their 3 mW at
 800 MHz scaled with the clock.
 
+Release 1.3
+-----------
+
+Release 1.3 adds bit 5 of ``ERROR``, a dropped doorbell, to both grades by a
+late change on their routed databases. Each grade's change is a level of its
+own, ``coyote_txs_eco`` on release 1.1's 800 MHz layout and
+``coyote_txs_1ghz_eco`` on release 1.2's 1 GHz layout. Both are the same cell,
+``coyote_txs``, with the same outline, pins, pin order and layers, clocks,
+modes, port budgets, SRAM row and supply straps as their grade, and ``make
+GRADE=coyote_txs_eco views`` fails if the abstract differs from release
+1.0's. The change keeps every placed cell and the clock and reset trees of
+its grade, and adds about 500 cells. Its views are built into
+``build/coyote_txs_eco/views`` and ``build/coyote_txs_1ghz_eco/views`` under
+the grade's file names; take all of them together, from one level. The
+figures below come from the whole sign-off runs r38 (800 MHz) and r37
+(1 GHz).
+
+For your software, the only change is the register map: ``ERROR`` (register
+0x01) now has bits ``[5:0]``, and bit 5 is set for each doorbell that the core
+takes without setting its QP's SQ tail (Coyote-TXS interface, section Global
+registers). It is sticky and cleared by a write of 1, like bits 0 to 4. A
+driver that reuses QPs reads it after a reuse and rings again when it is set
+(interface, section QP control and queue state).
+
+One scan chain of each level is one flop longer, because the new flop is a
+scan flop stitched ahead of its nearest neighbour on the clock leaf of
+``ERROR[4:0]``. A chain of an odd number of flops gives the complement of its
+last flop at ``scan_out``, since the scan flops shift through ``QN``.
+
+.. list-table:: Scan chains of the late changes, from the change's chain list and the scan shift simulation
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Chain that grew
+     - Length
+     - ``scan_out`` gives
+   * - ``coyote_txs_eco``
+     - 3 (``clk``)
+     - 2,769
+     - its complement
+   * - ``coyote_txs_1ghz_eco``
+     - 0 (``clk``)
+     - 2,769
+     - its complement
+
+The other chains keep their grade's lengths: 2,768 on ``clk`` (2,769 on chain
+6) and 218 on ``db_clk``.
+
+The port timing of the views moved by a few picoseconds at most, as ``make
+liberty-compare`` printed it against the grade's own views (release 1.1's at
+800 MHz, release 1.2's at 1 GHz):
+
+.. list-table:: Largest change of a port arc in each Liberty view, late change against its grade, in ps
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - View
+     - ``coyote_txs_eco``
+     - ``coyote_txs_1ghz_eco``
+   * - ``func`` at SS
+     - +2.21 (``rst_n`` setup)
+     - +2.74 (``elig_class`` max delay)
+   * - ``func`` at TT
+     - +2.32 (``rst_n`` setup)
+     - +1.83 (``elig_class`` max delay)
+   * - ``func`` at FF
+     - +1.07 (``rst_n`` setup)
+     - +1.23 (``elig_class`` max delay)
+   * - ``shift`` at SS
+     - +4.55 (``scan_en`` setup)
+     - +2.74 (``elig_class`` max delay)
+   * - ``shift`` at FF
+     - +4.24 (``scan_en`` setup)
+     - +1.23 (``elig_class`` max delay)
+
+.. list-table:: Clock and power figures of the late changes beside their grades
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - 800 MHz change (r38)
+     - Release 1.1 (r10)
+     - 1 GHz change (r37)
+     - Release 1.2 (r28)
+   * - ``clk`` mean insertion delay at SS
+     - 324.4 ps
+     - 324.1 ps
+     - 318.5 ps
+     - 317.8 ps
+   * - port skew at SS (limit)
+     - 24.6 ps (62.5 ps)
+     - 24.8 ps (62.5 ps)
+     - 25.6 ps (50 ps)
+     - 25.0 ps (50 ps)
+   * - largest clock slew at TT (limit 60 ps)
+     - 32.1 ps
+     - 23.9 ps
+     - 24.4 ps
+     - 24.4 ps
+   * - power on the workload at TT (estimate)
+     - 48.31 mW
+     - 48.3 mW
+     - 60.54 mW
+     - 60.5 mW
+   * - of which the standard cells
+     - 5.65 mW
+     - 5.62 mW
+     - 7.50 mW
+     - 7.48 mW
+   * - static drop, ``VDD`` (limit 3%)
+     - 1.45%
+     - 1.45%
+     - 1.80%
+     - 1.80%
+
+The clock slew at 800 MHz rose on the leaf that took the new flop, whose
+wires were routed again; it stays well inside its limit. Your tree's balance
+at the block's clock pin is unchanged within a picosecond.
+
 Pins
 ----
 

@@ -932,7 +932,7 @@ set, clear and reset rules of bits 0 to 4, and bit 5 of its read data carries
 the flag on a read of ``ERROR``. The flag is set at the edge that ends the
 cycle in which the doorbell is taken, with no register stage after the OR: the
 flag's path met both clocks in the ECO (section Measured results of the late
-change below).
+change).
 
 How the repository holds it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -994,8 +994,54 @@ Each level's ECO runs in these steps:
    doorbell into the gate enables and the flag's path are classes of their
    own.
 
+After the patch is routed and extracted, a tapped start net that breaks a slew
+or load limit gets its tap buffered too, and is routed again before the
+repairs.
+
 CI proves the patch at netlist level and runs the early sign-off on the
 changed netlist. The ECO on the routed database runs in ``make signoff``.
+
+Measured results of the late change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the whole sign-off runs r38 and r37 on the layouts of
+commit 6dc3d7e, beside the grades' own (runs r10 and r28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 800 MHz change
+     - 1 GHz change
+     - Grades
+   * - setup at SS, ``func``
+     - +85.4 ps
+     - +9.0 ps
+     - +86.9 ps, +10.1 ps
+   * - hold at FF
+     - +11.99 ps
+     - +11.85 ps
+     - +11.99 ps, +11.84 ps
+   * - the flag's path at SS, in the flow
+     - +73.2 ps
+     - +15.2 ps
+     -
+   * - cells added, removed, moved, resized
+     - 494, 5, 0, 0
+     - 573, 5, 0, 0
+     -
+   * - nets routed again
+     - 1,624
+     - 1,984
+     -
+   * - power on the workload at TT (estimate)
+     - 48.31 mW
+     - 60.54 mW
+     - 48.3 mW, 60.5 mW
+
+The 1 GHz grade's binding path, ``rst_n`` into an array group gate's enable,
+lost 1.1 ps. The patch adds no load to it; the router moved wires beside it.
 
 Verification
 ------------

@@ -6,7 +6,9 @@ the slow corner for ``clk`` in the functional mode unless the record says
 otherwise; "(flow)" marks the flow's own timing on its extraction, the others
 are the sign-off's. Area is the standard-cell area without the SRAMs. Runs r01
 to r13 are of the 800 MHz grade and runs r14 to r32 of the 1 GHz grade, at
-its 1.0 ns period, unless the stage names another.
+its 1.0 ns period, unless the stage names another. Runs r33 on are release
+1.3's late changes, ``coyote_txs_eco`` (800 MHz) and ``coyote_txs_1ghz_eco``
+(1 GHz), as each row names.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +304,69 @@ its 1.0 ns period, unless the stage names another.
    * - r32
      - e9af1d6
      - CI, 12 of 12 in 522 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r33
+     - 2eba7a6
+     - late changes routed, both levels (flow)
+     - +74.0 ps (800 MHz), +6.7 ps (1 GHz) (flow)
+     - 0
+     - +12.3 ps, +12.1 ps (flow)
+     - 0
+     - 0
+     - 
+   * - r34
+     - a07fe9f
+     - whole sign-off, 800 MHz change, stopped after 16 checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r35
+     - 2eba7a6
+     - whole sign-off, 1 GHz change, SIGNOFF PASS
+     - +8.4 ps
+     - 0
+     - +11.85 ps at FF
+     - 0
+     - 0
+     - 15,166 um2
+   * - r36
+     - 2eba7a6
+     - whole sign-off, 800 MHz change, FAIL on one slew
+     - +85.4 ps
+     - 0
+     - +11.99 ps at FF
+     - 0
+     - 0
+     - 14,966 um2
+   * - r37
+     - 6dc3d7e
+     - whole sign-off, 1 GHz change, SIGNOFF PASS, recorded
+     - +9.0 ps
+     - 0
+     - +11.85 ps at FF
+     - 0
+     - 0
+     - 15,167 um2
+   * - r38
+     - 6dc3d7e
+     - whole sign-off, 800 MHz change, SIGNOFF PASS, recorded
+     - +85.4 ps
+     - 0
+     - +11.99 ps at FF
+     - 0
+     - 0
+     - 14,967 um2
+   * - r40
+     - 0da14cd
+     - CI, 20 of 20 in 658 s
      - 
      - 
      - 
