@@ -81,7 +81,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture change-map design ir-map hold-classes power-split liberty-compare release-proofs change-proofs bench-faults mutant-proofs equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture change-map design ir-map hold-classes power-split liberty-compare release-proofs change-proofs bench-faults mutant-proofs mutant-proofs-changed equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -400,6 +400,14 @@ change-proofs: eco-src
 		grep -q "^FAIL .*: outputs differ" $(BUILD_DIR)/change_faults/run.log || \
 			{ echo "make: the proof found no difference on $$fault"; exit 1; }; \
 	done
+
+# Prove control survivor 105 on the changed copy too, whose txs_eligibility the late change
+# touched, and show the proof failing on its fault patch there
+mutant-proofs-changed: eco-src
+	SOURCE_DIR=$(ECO_SRC) tests/mutants/run_proofs.sh $(BUILD_DIR)/mutant_proofs_changed eligibility_tail_beside_disable.patch
+	@if SOURCE_DIR=$(ECO_SRC) tests/mutants/run_proofs.sh $(BUILD_DIR)/mutant_faults_changed faults/tail_kept_on_enable.patch; then \
+		echo "make: the proof passed on tests/mutants/faults/tail_kept_on_enable.patch, which changes outputs"; exit 1; \
+	fi
 
 mutant-proofs:
 	tests/mutants/run_proofs.sh $(BUILD_DIR)/mutant_proofs

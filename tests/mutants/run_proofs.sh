@@ -8,6 +8,10 @@ shift $(( $# > 0 ? 1 : 0 ))
 limit_s=${PROOF_SECONDS:-1800}
 here=tests/mutants
 
+# SOURCE_DIR holds the rtl/ to mutate, the work tree unless set, for example to build/eco/src.
+# A patch may land at an offset in another copy, but it must change the same lines.
+source_folder=$(realpath -m "${SOURCE_DIR:-.}")
+
 # Patch, and the proofs that answer it: "equal TOP [EXTRA]" compares the top's outputs in the
 # mutated and the original RTL, and "holds TOP EXTRA SIGNAL [BOX]" shows that SIGNAL never rises in
 # the mutated RTL. EXTRA is a file of this folder read with the RTL. BOX names modules, joined by
@@ -38,6 +42,17 @@ fi
 
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 mkdir -p "$build"
+
+# Check the source folder
+if [ -n "${SOURCE_DIR:-}" ]; then
+  echo "RTL from $source_folder"
+fi
+for f in $rtl_files; do
+  if [ ! -f "$source_folder/$f" ]; then
+    echo "FAIL: $source_folder has no $f"
+    exit 1
+  fi
+done
 
 # Keep the clock gate cell as a box, for gates_to_enables.py to replace
 cat > "$build/gate_box.v" <<'EOF'
@@ -89,6 +104,11 @@ EOF
   yosys -q -l "$dir/miter.log" -s "$script" > /dev/null 2>&1
 }
 
+# List the lines a patch or a diff removes and adds
+changed_lines() {
+  grep -E '^[-+]' | grep -vE '^(---|\+\+\+) ' | sort
+}
+
 # Prove that no output of the AIGER ever rises, by induction from the zero state
 prove() {
   local dir=$1 label=$2
@@ -135,11 +155,17 @@ for patch in "${patches[@]}"; do
     for side in gold gate; do
       for f in $rtl_files; do
         mkdir -p "$dir/$side/$(dirname $f)"
-        cp "$f" "$dir/$side/$f"
+        cp "$source_folder/$f" "$dir/$side/$f"
       done
     done
-    if ! patch -s -p1 -d "$dir/gate" < "$here/$patch" || cmp -s <(cat $dir/gold/rtl/*) <(cat $dir/gate/rtl/*); then
+    if ! patch -N -p1 --fuzz=0 -d "$dir/gate" < "$here/$patch" > "$dir/plant.log" 2>&1 ||
+       cmp -s <(cat $dir/gold/rtl/*) <(cat $dir/gate/rtl/*); then
       echo "  the patch does not apply or changes nothing"
+      verdict=FAIL
+      break
+    fi
+    if ! cmp -s <(changed_lines < "$here/$patch") <(cd "$dir" && diff -ru gold/rtl gate/rtl | changed_lines); then
+      echo "  the patch changes other lines than its own, see $dir/plant.log"
       verdict=FAIL
       break
     fi
