@@ -547,9 +547,9 @@ databases of both grades, was reviewed in the same way before its first run.
        and the flag are path classes of their own.
      - the path classes before and after in run r33 (1 GHz: reset into gate
        enables +7.0 to +6.7 ps in the flow) and the sign-off's ``slack``
-       check of runs r35 and r36 (1 GHz +8.4 ps, on the same reset path); the
-       router's moves of other nets were not held (1,977 nets rerouted at
-       1 GHz)
+       check of runs r37 to r39 (1 GHz +9.0 ps against +10.1 ps, on the same
+       reset path); the router's moves of other nets were not held (1,984
+       nets rerouted at 1 GHz)
    * - 1.3-2
      - QP 4 is disabled; in the cycle in which P3 enables QP 200 the core
        takes a doorbell for QP 4. An OR of the tail writes reads 1 (QP 200's
@@ -575,8 +575,8 @@ databases of both grades, was reviewed in the same way before its first run.
        dont-touch, the new cells are legalized alone with every start cell
        locked, fill gives way only under new cells, and hold is repaired on
        the new paths and scan hops alone.
-     - the ``frozen`` check and the goals of runs r35 and r36: 0 cells moved
-       and 0 resized, 572 cells added at 1 GHz, 5 removed at each grade
+     - the ``frozen`` check and the goals of runs r37 to r39: 0 cells moved
+       and 0 resized, 494 and 573 cells added, 5 removed at each grade
    * - 1.3-4
      - CI has only placed databases, whose DEF never has the release's MD5
        and which lack the final nets that the patch connects to; a second
@@ -586,7 +586,7 @@ databases of both grades, was reviewed in the same way before its first run.
        ``lock`` and ``design`` on the frozen grades. It proves the base
        netlist with its patch equal to the changed RTL's netlist, with no MD5
        guard, and leaves the ECO on the routed database to ``make signoff``.
-     - CI's steps and time in its run record (r38)
+     - CI's steps and time in its run record (r40: 20 of 20 in 658 s)
    * - 1.3-5
      - A proof with bit 5 left out drops ``read_data[5]``, which also carries
        ``r2t_weight[5]``; raising ``ERROR_BITS`` to 6 widens the error ports of
@@ -599,5 +599,5 @@ databases of both grades, was reviewed in the same way before its first run.
        with bit 5 of a weight set.
      - ``make change-proofs``: ``txs_eligibility`` equal in 32 s and
        ``txs_config`` in under a second, and each proof fails on its fault
-       patch; the sign-off's ``design`` and ``bench`` checks of runs r35 and
-       r36
+       patch; the sign-off's ``design`` and ``bench`` checks of runs r37 to
+       r39

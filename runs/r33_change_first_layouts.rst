@@ -5,7 +5,10 @@ r33 First layouts of the late change on both grades
 each from the grade's final database (release 1.1's, MD5 b3df0475..., and
 release 1.2's, MD5 89c0c935...), while ``flow/eco_patch.py`` and
 ``flow/stages/change.tcl`` were written. The attempts below decided the
-method; the layouts that the levels sign off come from commit 2eba7a6.
+method. The last attempt, commit 2eba7a6, gave the layouts of runs r35 and r36;
+the layouts that the levels sign off (runs r37 and r38) come from commit
+6dc3d7e, which also buffers a tap whose start net breaks a slew limit once
+routed (run r36).
 
 Finding the patch
 -----------------
@@ -85,9 +88,13 @@ Layouts
    * - repair rounds route only their own changes (commit 2eba7a6)
      - +74.0
      - +6.7
-     - the layouts that are signed off
+     - signed off in runs r35 and r36; r36 failed on one slew
+   * - taps breaking a limit once routed are buffered (commit 6dc3d7e)
+     - +73.2
+     - +6.7
+     - the layouts that are signed off (runs r37 and r38)
 
-.. list-table:: Setup by path class at SS in the flow (ps), the start and the kept layouts (final stage; the change's own classes from its last round)
+.. list-table:: Setup by path class at SS in the flow (ps), the start and the layouts of commit 2eba7a6 (final stage; the change's own classes from its last round)
    :header-rows: 1
 
    * - Class

@@ -33,7 +33,7 @@ Result: 20 passed, 0 failed, in 658 s.
 
 The function step's bench ran 19.8 s of RTL simulation, within its 40 s, with
 coverage at 100% of lines and branches; its mutant check caught 28 of 30 and
-18 of 20, where the whole sign-offs r37 and r38 caught 19 of 20 in control.
+18 of 20 (the whole sign-offs r37 and r38 read 19 of 20 in control).
 The check-patch steps include the changed RTL's synthesis; each proof took
 about 10 s. The function step's lock check passed, so the changed copy's
 limits are the locked ones.

@@ -364,6 +364,15 @@ its 1.0 ns period, unless the stage names another. Runs r33 on are release
      - 0
      - 0
      - 14,967 um2
+   * - r39
+     - 25c91d5
+     - release sign-off of both late changes, 20 of 20 steps
+     - +85.4 ps, +9.0 ps
+     - 0
+     - +11.99 ps, +11.85 ps at FF
+     - 0
+     - 0
+     - 14,967 um2, 15,167 um2
    * - r40
      - 0da14cd
      - CI, 20 of 20 in 658 s

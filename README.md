@@ -7,7 +7,9 @@ engine and doorbells from the host, keeps each queue pair's window, credit and
 R2T bursts, and sends the transmit engine one descriptor every four cycles.
 The block `coyote_txs` is closed flat on ASAP7 with eight `fakeram_256x64`
 SRAMs in two speed grades: release 1.1's grade at 800 MHz, and since release
-1.2 a grade at 1 GHz in the same outline with the same pins.
+1.2 a grade at 1 GHz in the same outline with the same pins. Release 1.3 adds
+a dropped-doorbell flag to both grades by a late change (ECO) on their routed
+databases.
 
 ![Routed layout of coyote_txs](doc/images/layout.png)
 
@@ -24,6 +26,106 @@ the standard cells' power. Release 1.1's RTL is frozen at commit 941da05.
 Release 1.0's RTL was frozen at commit fc0514a, and its netlist fixed the
 outline at a die of 270.918 x 137.700 um (37,305 um2, 1.97:1) at 53% starting
 utilization.
+
+## Release 1.3: the dropped-doorbell flag, a late change on both grades
+
+![Where the late change's cells stand, 1 GHz grade](doc/images/change_1ghz.png)
+
+New cells of the late change on the 1 GHz grade (run r37's layout, commit
+6dc3d7e): the patch in red, tap buffers at their drivers in blue, the new flop
+in green, the SRAMs in grey; `make GRADE=coyote_txs_eco change-map` draws the
+800 MHz grade's (`doc/images/change.png`).
+
+A doorbell for a disabled QP was dropped without a trace, so a driver that
+rang a QP during its reuse lost the doorbell and hung that SQ. Release 1.3
+sets bit 5 of `ERROR` for each doorbell that the core takes without setting its
+QP's SQ tail (a disabled QP, or an enable or disable of the same QP in the
+same cycle); it is sticky, cleared by a write of 1, and cleared by the core
+reset alone. With bit 5 left out, every output in every cycle equals release
+1.1's, and pins, clocks, modes, budgets, latency and throughput are unchanged
+([interface](doc/interface.rst), section Global registers).
+
+The change is made by ECO on each grade's signed-off database, so each grade
+keeps its placement, clock tree and reset tree. Main keeps the frozen
+design's RTL, bench, model, constraints and flow, and `make` still rebuilds
+release 1.1's and 1.2's databases byte for byte. The RTL, model and bench
+changes are patches in `eco/`, which `make eco-src` applies to a copy in
+`build/eco/src`. Each grade's change is a level of its own, `coyote_txs_eco`
+and `coyote_txs_1ghz_eco`, with the grade's locked limits, a `[frozen]` table
+and its own goals (no cell moved or resized, at most 1,000 added). The ECO
+(`flow/eco_patch.py`, `flow/stages/change.tcl`) checks the start's MD5, finds
+the patch between the grade's netlist and the changed RTL's by simulating
+both, copies the changed registers' cones back to register outputs, makes the
+new flop a scan flop on `ERROR`'s clock and reset leaves, buffers taps at their
+drivers, legalizes and repairs only the new cells, and routes only the
+changed nets ([specification](doc/specification.rst), section Release 1.3).
+
+Both late changes are signed off at the release bars: on a fresh clone of
+commit 25c91d5, `make signoff SIGNOFF_GRADES="coyote_txs_eco
+coyote_txs_1ghz_eco" SIGNOFF_FLAGS=--release` rebuilt both grades to
+releases 1.1's and 1.2's final DEFs byte for byte, made both changes again to
+the final DEFs of runs r38 and r37 byte for byte, ended in SIGNOFF PASS at
+both levels with every recorded figure equal to `runs/signoff.csv`, and passed
+the project's own checks on the same build: 20 of 20 steps in 78 minutes (run
+r39). Nothing stands in the pending list. CI passed 20 of 20 steps on a fresh
+clone with `HOME` unset in 658 s (run r40).
+
+| Target | Specification | 800 MHz change (`coyote_txs_eco`) | 1 GHz change (`coyote_txs_1ghz_eco`) | Run, commit | Status |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at the release bars, the grades' limits | SIGNOFF PASS with `--release`, 30 checks | SIGNOFF PASS with `--release`, 30 checks | r39, 25c91d5; r38, r37 | closed |
+| Setup at SS, `func` and `shift` | 1.25 ns and 1.00 ns | +85.4 ps, +940.8 ps (release 1.1: +86.9 ps) | +9.0 ps, +701.1 ps (release 1.2: +10.1 ps) | r38, r37, 6dc3d7e | met |
+| Hold at FF | no negative slack; start's figure stands | +11.99 ps (release 1.1: +11.99) | +11.85 ps (release 1.2: +11.84) | r38, r37 | met |
+| `[frozen]` | ports, pins, pin order, outline, placement, clock tree kept; each `except` with its reason | kept; 5 swept cells and the new flop (a new clock sink) excepted | the same | r38, r37 | met |
+| ECO goals | 0 cells moved, 0 resized, at most 1,000 added | 0, 0, 494 added, 5 removed | 0, 0, 573 added, 5 removed | r38, r37 | met |
+| Nets rerouted | recorded | 1,624 | 1,984 | r38, r37 | recorded; neighbours not held (open) |
+| Path classes before and after | recorded | reset into gate enables +144.3 to +141.9 ps, flag +73.2 ps (flow) | reset into gate enables +7.0 to +6.7 ps, flag +15.2 ps (flow) | flow of 6dc3d7e; attempts in r33 | recorded |
+| Equivalence | `equiv` against the changed RTL's netlist, `rtl` against the changed RTL | both pass | both pass | r38, r37 | met |
+| Patch at netlist level | base netlist with the patch equal to the changed RTL's netlist | proved register by register in 10 s, fails on a tied flop | 6 s, fails on a tied flop | r40 (CI), 0da14cd | met |
+| Changed units | proved equal to the frozen ones, `read_data[5]` included, new input at 0 | `txs_eligibility` 32 s, `txs_config` under 1 s, each fails on its fault patch | the same RTL | `make change-proofs`; r40 | met |
+| Bench on the changed copy | every entry passes within 40 s, 4.00 cycles, 6 cycles | 12 of 12 in 20.7 s, 4.00, 6 | 12 of 12 in 17.2 s, 4.00, 6 | r38, r37 | met |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 by the main bench | 100% of 647 lines and 254 branches; 28 of 30, and 19 of 20 (18 of 20 in r39 and r40) | the same | r37 to r40 | met |
+| Bench faults | the new run fails on a planted fault | 6 flag faults and the 10 earlier ones caught | the same bench | r40 (CI) | met |
+| Starts | releases 1.1 and 1.2 rebuilt byte for byte | release 1.1's final DEF (MD5 b3df0475...), the change's equal to r38's (eb0f095a...) | release 1.2's (89c0c935...), the change's equal to r37's (72bc6e56...) | r39, 25c91d5 | met |
+| Views | abstract equal to release 1.0's, every view reads back | 8 views, 18 files read back; size, origin and 489 pins equal to release 1.0's | the same | r39, 25c91d5 | met |
+| Own checks | floorplan and scan check, no 256x128 SRAM, scan shift, four-state reset, SLVT share | 16 of 16 items (chain 3 of 2,769, SLVT 1.1%), none in 31 netlists, 8 of 8 chains, no unknown output | 16 of 16 (chain 0 of 2,769, SLVT 9.8%), none in 31 netlists, 8 of 8 chains, no unknown output | r39, 25c91d5 | met |
+| Power on the workload, drop | recorded, drop at most 3% | 48.31 mW, 1.45% (estimates) | 60.54 mW, 1.80% (estimates) | r38, r37 | met |
+| CI | passes on a fresh clone with `HOME` unset, about 20 minutes | 20 of 20 steps in 658 s | | r40, 0da14cd | met |
+
+Open items of release 1.3:
+
+- The change routes again only its own new nets and about 310 start nets
+  whose pins changed, but the frozen check counts 1,624 and 1,984 nets
+  rerouted, so the router also moved wires of other nets. They were not held
+  as special wires, and the 1 GHz grade's binding path, `rst_n` into an array
+  group gate's enable, lost 1.1 ps in sign-off (run r37). What to try next:
+  hold the other nets' wiring in a scratch session from the DEF, and route the
+  patch's nets alone.
+- The largest clock slew at 800 MHz rose from 23.9 to 32.1 ps at TT, on the
+  leaf that took the new flop (limit 60 ps).
+- The patch finder pairs nets by simulating both netlists on random values,
+  which can pair two nets that differ only under a rare condition; the
+  register-by-register proof of the patched netlist (`make check-patch`) and
+  the sign-off's `equiv` and `rtl` checks are what close that gap.
+- Mutant survivors of the new draw: 20 and 22 (arbiter, unchanged) are
+  decided by the project's proofs of release 1.1. Control survivor 105 (a
+  doorbell loading the tail of a QP disabled in the same cycle) was proved
+  again on the changed `txs_eligibility` (`make mutant-proofs-changed`, 715 s);
+  that proof's second step leaves the new output `doorbell_dropped` out, whose
+  logic reads no tail register or tail write.
+- A lock check of an older release's commit now also wants the late changes'
+  limits: at e9af1d6 (release 1.2) it fails only on
+  `signoff/coyote_txs_eco.limits.toml` and `signoff/coyote_txs_1ghz_eco.limits.toml`,
+  and at f03b23d (release 1.1) on those and the 1 GHz grade's limits. Copying
+  the lock's files into such a checkout lets its lock check pass.
+- The grades' own release sign-offs stand as runs r13 and r31; release 1.3's
+  run rebuilt both grades as the changes' starts, and signed off the late
+  changes, not the grades again.
+
+`make GRADE=coyote_txs_eco` builds the 800 MHz late change to GDS (building
+the grade first if needed), `make GRADE=coyote_txs_eco views` its views, and
+`make signoff SIGNOFF_GRADES=coyote_txs_eco` rebuilds and signs off that level
+alone with its own checks; `make signoff` with no level takes both grades and
+both late changes.
 
 ## Release 1.2: the 1 GHz grade
 
@@ -165,6 +267,19 @@ Open items:
 
 ## Releases
 
+Release 1.3 is commit 25c91d5. It adds the late-change levels
+`coyote_txs_eco` and `coyote_txs_1ghz_eco` (section
+[Release 1.3](#release-13-the-dropped-doorbell-flag-a-late-change-on-both-grades)) and
+leaves both grades as releases 1.1 and 1.2 built them. What changed besides
+the levels' own files:
+
+- `make eco-src` and the patches in `eco/`; the functional patch finder and
+  the ECO stage; `make check-patch`, `change-proofs` and `change-map`.
+- The bench-fault script takes another design description, and the floorplan
+  check and the views take a late change's pin order from its grade.
+- CI runs the function checks on the changed copy and checks each patch at
+  netlist level (20 steps), and `make signoff` goes on to the late changes.
+
 Release 1.2 is commit e9af1d6. It adds the 1 GHz grade (section
 [Release 1.2](#release-12-the-1-ghz-grade)) and leaves the 800 MHz grade as
 release 1.1 built it. What changed besides the grade's own files:
@@ -235,32 +350,38 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks once, under the 800 MHz grade, since both grades share the RTL and the
-bench, beside the 800 MHz grade's flow through placement; then, side by side,
-the floorplan and scan check with its fault runs, the check for 256x128 SRAMs
-in every netlist, the equivalence proof of the placed netlist against the RTL
-followed by the bench's planted-fault runs, and an early sign-off run on the
-placed DEF. For the 1 GHz grade it runs the lock and design checks, the flow
-through placement, the floorplan and scan check and an early sign-off run.
-Each step logs into `build/ci`, and the run ends with a line `N passed, N
-failed` over 12 steps. The last CI run, on a fresh clone of commit e9af1d6
-with `HOME` unset, passed 12 of 12 steps in 522 s (run r32); the function
-step, with the mutant check, was the longest, and its bench ran 16.2 s of
-simulation beside the 1 GHz grade's flow.
+checks once, on the changed copy of release 1.3 (`GRADE=coyote_txs_eco`),
+and only the lock and design checks on the two frozen grades, whose RTL,
+bench and model cannot change. Beside them it runs the proofs of the changed
+units and the bench's planted-fault runs on the changed copy, and both grades'
+flows through placement. After each placement, side by side: the floorplan
+and scan check (with its fault runs and the netlist search for 256x128 SRAMs
+at 800 MHz), the equivalence proof of the placed netlist against the RTL at
+800 MHz, an early sign-off run on the placed DEF, and for each late change
+the proof of the base netlist with its patch against the changed RTL's
+netlist, that proof's fault run, and an early sign-off run on the changed
+netlist. Each step logs into `build/ci`, and the run ends with a line `N
+passed, N failed` over 20 steps. The last CI run, on a fresh clone of commit
+0da14cd with `HOME` unset, passed 20 of 20 steps in 658 s (run r40); the
+function step, with the mutant check, was the longest, and its bench ran
+19.8 s of simulation.
 
-`make` builds the 800 MHz grade's layout to GDS, and `make
-GRADE=coyote_txs_1ghz` the 1 GHz grade's. `make signoff` rebuilds both grades,
-one after the other, and for each runs the whole
+`make` builds the 800 MHz grade's layout to GDS, `make
+GRADE=coyote_txs_1ghz` the 1 GHz grade's, and `make GRADE=coyote_txs_eco` or
+`GRADE=coyote_txs_1ghz_eco` a late change. `make signoff` rebuilds both grades
+and then both late changes, one after the other, and for each runs the whole
 sign-off (with `SIGNOFF_FLAGS=--record` it rewrites `runs/signoff.csv`, with
 `--release` it applies the release bars), builds and reads back the views,
 compares the abstract with release 1.0's, and runs the project's own checks
 (floorplan check on the final DEF, netlist search, scan shift and four-state
-reset simulations of the final netlist, and their fault runs). Outside CI,
+reset simulations of the final netlist, and their fault runs; for a late
+change also the patch proof and its fault run). Outside CI,
 `make bench` runs the testbench in the simulator, `make bench-faults` the
 bench's directed runs on their planted RTL faults (also in CI), `make model`
 the protocol models, `make
 mutant-proofs` the proofs of the surviving mutants, `make release-proofs` the
-proofs of the changed units against release 1.0, and `make power-split` the
+proofs of the changed units against release 1.0, `make change-proofs` the
+proofs of release 1.3's changed units against the frozen ones, and `make power-split` the
 split of the last sign-off run's power by unit and group.
 
 ## Hand-off views
