@@ -37,3 +37,7 @@ coverage at 100% of lines and branches; its mutant check caught 28 of 30 and
 The check-patch steps include the changed RTL's synthesis; each proof took
 about 10 s. The function step's lock check passed, so the changed copy's
 limits are the locked ones.
+
+A second run on a fresh clone of commit 9744ff9, the documentation commit
+after the release (run r41, same conditions, alone on the machine), passed 20
+of 20 steps in 559 s.

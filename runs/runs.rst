@@ -382,3 +382,12 @@ its 1.0 ns period, unless the stage names another. Runs r33 on are release
      - 
      - 
      - 
+   * - r41
+     - 9744ff9
+     - CI, 20 of 20 in 559 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

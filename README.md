@@ -68,7 +68,8 @@ the final DEFs of runs r38 and r37 byte for byte, ended in SIGNOFF PASS at
 both levels with every recorded figure equal to `runs/signoff.csv`, and passed
 the project's own checks on the same build: 20 of 20 steps in 78 minutes (run
 r39). Nothing stands in the pending list. CI passed 20 of 20 steps on a fresh
-clone with `HOME` unset in 658 s (run r40).
+clone with `HOME` unset in 658 s (run r40, commit 0da14cd) and in 559 s
+(run r41, commit 9744ff9).
 
 | Target | Specification | 800 MHz change (`coyote_txs_eco`) | 1 GHz change (`coyote_txs_1ghz_eco`) | Run, commit | Status |
 |---|---|---|---|---|---|
