@@ -103,6 +103,8 @@ Open items of release 1.3:
   patch's nets alone.
 - The largest clock slew at 800 MHz rose from 23.9 to 32.1 ps at TT, on the
   leaf that took the new flop (limit 60 ps).
+- The changed bench took 17 to 22 s of simulation in the sign-offs and 26.9 s
+  in CI run r41, beside both flows; the sign-off's limit is 40 s.
 - The patch finder pairs nets by simulating both netlists on random values,
   which can pair two nets that differ only under a rare condition; the
   register-by-register proof of the patched netlist (`make check-patch`) and
