@@ -6,12 +6,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Speed grade: coyote_txs is the 800 MHz grade of release 1.1, coyote_txs_1ghz the 1 GHz grade.
-# Each grade has its design description, flow settings, constraints, sign-off configuration and
-# build folder; both share the RTL, the bench and the stage scripts in flow/stages.
+# Speed grade: coyote_txs is the 800 MHz grade of release 1.1, coyote_txs_1ghz the 1 GHz grade,
+# and coyote_txs_compact the compact derivative of release 1.4, laid out afresh from the changed
+# copy of the RTL in a smaller outline, with spare cells. Each grade has its design description,
+# flow settings, sign-off configuration and build folder; all share the RTL, the bench and the
+# stage scripts in flow/stages.
 # The late change of release 1.3 is made on each grade's routed database as its own level,
 # coyote_txs_eco and coyote_txs_1ghz_eco, whose BASE_GRADE is the grade it starts from.
-GRADES := coyote_txs coyote_txs_1ghz
+GRADES := coyote_txs coyote_txs_1ghz coyote_txs_compact
 ECO_LEVELS := coyote_txs_eco coyote_txs_1ghz_eco
 GRADE ?= coyote_txs
 ifeq ($(filter $(GRADE),$(GRADES) $(ECO_LEVELS)),)
@@ -33,13 +35,17 @@ BENCH_TOP := $(call design_key,["bench"]["top"])
 BENCH_FILES := $(call design_key,["bench"]["files"])
 BENCH_TIMESCALE := $(call design_key,["bench"]["timescale"])
 BENCH_PERIOD_NS := $(call design_key,["clocks"][0]["period_ns"])
-BUILD_DIR := build/$(GRADE)
+# A floorplan trial (FLOOR_TRIAL=name) adds the settings of $(FLOW_DIR)/trials/name.tcl and builds
+# in a folder of its own, up to global routing
+FLOOR_TRIAL ?=
+BUILD_DIR := build/$(GRADE)$(if $(FLOOR_TRIAL),_trial_$(FLOOR_TRIAL))
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 THREADS ?= 4
 
+# A grade reads the constraints named after it, or those of its SDC_GRADE where it keeps another's
 PIN_ORDER := flow/$(BASE_GRADE)/pin_order.txt
-SDC_FILE := constraints/$(BASE_GRADE)_func.sdc
-SDC_SHIFT := constraints/$(BASE_GRADE)_shift.sdc
+SDC_FILE := constraints/$(or $(SDC_GRADE),$(BASE_GRADE))_func.sdc
+SDC_SHIFT := constraints/$(or $(SDC_GRADE),$(BASE_GRADE))_shift.sdc
 SIM_MODELS = $(wildcard model/*.v)
 MACROS := $(call design_key,["macros"])
 PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -50,17 +56,17 @@ PYTHON_EXE ?= python3
 # and the platform bars the narrowest cells for pin access.
 DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
-export GRADE BASE_GRADE START_MD5 FLOW_DIR SIGNOFF_CONFIG DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT \
+export GRADE FLOOR_TRIAL BASE_GRADE START_MD5 FLOW_DIR SIGNOFF_CONFIG DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT \
 	GATESIM_CMD SIM_RUN
 export SYNTH_SDC = $(SDC_FILE)
 export SYNTH_SDC_EXTRA
 export SYNTH_DIR = $(BUILD_DIR)
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) $(SYNTH_SDC_EXTRA) tools/synth.tcl tools/tools.mk $(FLOW_DIR)/grade.mk
-GRADE_SETTINGS = $(FLOW_DIR)/config.tcl flow/setup.tcl
+GRADE_SETTINGS = $(FLOW_DIR)/config.tcl flow/setup.tcl $(if $(FLOOR_TRIAL),$(FLOW_DIR)/trials/$(FLOOR_TRIAL).tcl)
 FLOOR_INPUTS = $(BUILD_DIR)/synth.v $(SDC_FILE) $(GRADE_SETTINGS) flow/scan.tcl \
 	$(STAGES)/floorplan.tcl $(STAGES)/pdn.tcl $(STAGES)/pins.tcl $(FLOW_DIR)/pin_order.txt
-PLACE_INPUTS = $(BUILD_DIR)/floorplan.def $(SDC_FILE) $(GRADE_SETTINGS) flow/scan.tcl $(STAGES)/place.tcl
+PLACE_INPUTS = $(BUILD_DIR)/floorplan.def $(SDC_FILE) $(GRADE_SETTINGS) flow/scan.tcl flow/spares.tcl $(STAGES)/place.tcl
 ROUTED_SCRIPTS = $(SDC_FILE) $(SDC_SHIFT) $(GRADE_SETTINGS) $(STAGES)/modes.tcl $(STAGES)/report.tcl
 CTS_INPUTS = $(BUILD_DIR)/place.def $(ROUTED_SCRIPTS) $(STAGES)/clock.tcl flow/reset_tree.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/cts.def $(ROUTED_SCRIPTS) $(STAGES)/route.tcl
@@ -119,6 +125,11 @@ endef
 
 $(BUILD_DIR)/synth.sig: FORCE
 	$(call signature,$(SYNTH_INPUTS),$(STAGE_SETTINGS) $(SLVT_PRICE))
+
+# A grade built from the changed copy of the sources makes that copy first
+ifneq ($(SOURCE_COPY),)
+$(BUILD_DIR)/synth.sig: | $(SOURCE_COPY)
+endif
 
 $(BUILD_DIR)/floorplan.sig: $(BUILD_DIR)/synth.v FORCE
 	$(call signature,$(FLOOR_INPUTS),$(STAGE_SETTINGS))
@@ -422,7 +433,7 @@ model:
 	model/run_models.sh
 
 # Testbench, one run for each entry of the design description, each ending in BENCH PASS
-bench: $(CHANGE_SOURCES)
+bench: $(CHANGE_SOURCES) $(SOURCE_COPY)
 	@mkdir -p $(BUILD_DIR)/bench
 	@python3 -c 'import json; [print(a) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
 	while read -r plusargs; do \
@@ -434,16 +445,16 @@ bench: $(CHANGE_SOURCES)
 	done
 
 # Show each directed queue-state run of the bench failing on its planted RTL fault
-bench-faults: $(CHANGE_SOURCES)
+bench-faults: $(CHANGE_SOURCES) $(SOURCE_COPY)
 	$(if $(CHANGE_SOURCES),DESIGN_JSON=$(DESIGN_JSON)) tests/run_bench_faults.sh $(BUILD_DIR)/bench_faults
 
 # Lock and design checks of the sign-off command, for a level whose function checks run under
 # another
-design: $(CHANGE_SOURCES)
+design: $(CHANGE_SOURCES) $(SOURCE_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE)_design
 
 # Function checks of the sign-off command
-function: $(CHANGE_SOURCES)
+function: $(CHANGE_SOURCES) $(SOURCE_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Every check of the sign-off command, both modes and every corner
@@ -451,6 +462,15 @@ function: $(CHANGE_SOURCES)
 SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE)
+
+# A grade whose ports and pin order the sign-off holds to another grade's final layout builds that
+# layout first
+ifneq ($(PIN_REFERENCE_GRADE),)
+.PHONY: pin-reference
+pin-reference:
+	env -u THREADS $(MAKE) --no-print-directory GRADE=$(PIN_REFERENCE_GRADE) final
+signoff-run: pin-reference
+endif
 
 # Rebuild each grade to GDS and judge it, then each late change on its grade's final database, one
 # level after the other, every step run even after a failure; SIGNOFF_GRADES=coyote_txs_eco takes

@@ -9,14 +9,21 @@ read_db $build_dir/floorplan.odb
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 
-# Place, then stitch the scan chains by location
+# Place, make the spare groups where the grade asks for them, then stitch the scan chains by location
 global_placement -timing_driven -density $place_density
+if {[info exists spare_columns]} {
+    source flow/spares.tcl
+    make_spare_groups
+}
 stitch_scan_chains
 
-# Repair slew, load and fanout, scan_en's tree among them, then legalize
+# Repair slew, load and fanout, scan_en's tree among them, then legalize and fix the spares
 estimate_parasitics -placement
 repair_design
 detailed_placement
+if {[info exists spare_columns]} {
+    fix_spare_groups
+}
 check_placement -verbose
 global_connect
 check_supplies

@@ -36,6 +36,13 @@ set slack [report_slack global_route]
 report_path_classes global_route
 check_placement -verbose
 
+# A floorplan trial ends here, its global routes saved, to be judged before any detailed routing
+if {[info exists floor_trial_stop] && $floor_trial_stop} {
+    save_stage global_route
+    puts "flow: floorplan trial stopped after global routing"
+    exit 0
+}
+
 # Stop before detailed routing where setup misses by more than the grade's share of the core
 # period, since repairs on routed wires will not close that much. A grade without the setting
 # routes to the end whatever the slack, so that a missed target still leaves a routed database.
