@@ -16,6 +16,8 @@ set flow_dir [setting CHECK_FLOW flow]
 set grade_dir [setting CHECK_FLOW_DIR $flow_dir/$grade]
 set pin_order_file [setting CHECK_PIN_ORDER $grade_dir/pin_order.txt]
 set unstitched [setting CHECK_UNSTITCHED 0]
+set targets_file [setting CHECK_TARGETS $grade_dir/targets.tcl]
+set floorplan_def [setting CHECK_FLOORPLAN_DEF $build_dir/floorplan.def]
 
 set failures 0
 set items 0
@@ -42,13 +44,51 @@ proc microns {value} {
     expr {double($value) / $::dbu}
 }
 
+# Read the level's own targets, where its settings folder has them
+# A level without targets.tcl is held to release 1.0's outline and the grades' limits.
+set own_targets [file exists $targets_file]
+set check_spares 0
+set channel_min 14.0
+if {$own_targets} {
+    puts "check_floorplan: reading $targets_file"
+    set settings [interp create]
+    if {[catch {$settings eval [list source $targets_file]} message]} {
+        unreadable "targets.tcl: $message"
+    }
+    set shapes {die_area_max 1 die_aspect 2 core_margin 1 site_width 1 row_height 1 utilization_max 1 channel_min 1}
+    if {[$settings eval {info exists spare_group}]} {
+        set check_spares 1
+        lappend shapes spare_group even spare_area 2 spare_reach 1 spare_flops 2 spare_flop_master name spare_flop_grid 3
+    }
+    foreach {name shape} $shapes {
+        if {![$settings eval [list info exists $name]]} {
+            unreadable "targets.tcl sets no $name"
+        }
+        set target($name) [$settings eval [list set $name]]
+        set values $target($name)
+        if {$shape eq "even"} {
+            set shape [expr {[llength $values] % 2 || ![llength $values] ? -1 : [llength $values]}]
+            set values [lmap {family count} $values { set count }]
+        } elseif {$shape eq "name"} {
+            set shape 1
+            set values 0
+        }
+        set numbers [lmap value $values { expr {[string is double -strict $value] ? 1 : [continue]} }]
+        if {[llength $target($name)] != $shape || [llength $numbers] != [llength $values]} {
+            unreadable "targets.tcl gives $name as '$target($name)'"
+        }
+    }
+    interp delete $settings
+    set channel_min $target(channel_min)
+}
+
 # Read the kit's views and the placed DEF
 # Every macro shape is read, the withdrawn 256x128 included, so that an instance of it is found and named.
 if {![info exists ::env(FLOW_HOME)]} {
     unreadable "FLOW_HOME is not set"
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach file [list $def_file $synth_netlist $pin_order_file] {
+foreach file [concat $def_file $synth_netlist $pin_order_file [expr {$own_targets ? $floorplan_def : ""}]] {
     if {![file readable $file]} {
         unreadable "$file cannot be read"
     }
@@ -105,9 +145,52 @@ if {$counted == 0} {
 # Utilization at the floorplan, at most 53%
 # The outline is release 1.0's, fixed at 53% at its RTL freeze, so a smaller netlist starts lower.
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge utilization [expr {$utilization <= 0.53}] \
-    [format "%.2f%% of the core (%d cells %.0f um2, macros %.0f um2), limit 53%%" \
-        [expr {100 * $utilization}] $counted $cell_area $macro_area]
+if {!$own_targets} {
+    judge utilization [expr {$utilization <= 0.53}] \
+        [format "%.2f%% of the core (%d cells %.0f um2, macros %.0f um2), limit 53%%" \
+            [expr {100 * $utilization}] $counted $cell_area $macro_area]
+}
+
+# Sum the cells of floorplan.def, scan flops and taps included, for the start after the scan swap
+if {$own_targets} {
+    puts "check_floorplan: reading $floorplan_def"
+    set file [open $floorplan_def]
+    set text [read $file]
+    close $file
+    set start [string first "\nCOMPONENTS " $text]
+    set end [string first "\nEND COMPONENTS" $text $start]
+    if {$start < 0 || $end < 0 || ![regexp {^\s*COMPONENTS\s+(\d+)\s*;} [string range $text $start [expr {$start + 40}]] -> declared]} {
+        unreadable "$floorplan_def has no COMPONENTS section"
+    }
+    set components [string range $text $start $end]
+    unset text
+    set swapped_area 0.0
+    set swapped_cells 0
+    set listed 0
+    foreach {line master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} $components] {
+        set cell [[ord::get_db] findMaster $master]
+        if {$cell eq "NULL"} {
+            unreadable "$floorplan_def uses $master, which no LEF defines"
+        }
+        set swapped_area [expr {$swapped_area + double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]
+        if {![$cell isBlock]} {
+            incr swapped_cells
+        }
+        incr listed
+    }
+    unset components
+    if {$listed != $declared || $swapped_cells == 0} {
+        unreadable "$floorplan_def declares $declared components, $listed read"
+    }
+
+    # Hold the start to the level's own bound, the grades' 53% and the start after the swap for information
+    set swapped [expr {$swapped_area / ($core_width * $core_height)}]
+    set limit $target(utilization_max)
+    judge utilization [expr {$utilization <= $limit}] \
+        [format "%.2f%% of the core (%d cells %.0f um2, macros %.0f um2), limit %g%% (grades 53%%), %.2f%% after the scan swap (%d cells of floorplan.def)" \
+            [expr {100 * $utilization}] $counted $cell_area $macro_area [expr {100 * $limit}] \
+            [expr {100 * $swapped}] $swapped_cells]
+}
 
 # Outline, release 1.0's die and core, height over width 0.50 within 0.02
 # Die and core of release 1.0, corners in um
@@ -123,10 +206,50 @@ foreach {name box wanted} [list die $die $release_die core $core $release_core] 
     }
 }
 set aspect [expr {$core_height / $core_width}]
-judge outline [expr {![llength $problems] && abs($aspect - 0.5) <= 0.02}] \
-    [format "%s, height/width %.3f, target 0.50 +/- 0.02" \
-        [expr {[llength $problems] ? [join $problems {; }] : [format "die %.3f x %.3f um and core %.2f x %.2f um as in release 1.0" \
-            [microns [$die xMax]] [microns [$die yMax]] $core_width $core_height]}] $aspect]
+if {!$own_targets} {
+    judge outline [expr {![llength $problems] && abs($aspect - 0.5) <= 0.02}] \
+        [format "%s, height/width %.3f, target 0.50 +/- 0.02" \
+            [expr {[llength $problems] ? [join $problems {; }] : [format "die %.3f x %.3f um and core %.2f x %.2f um as in release 1.0" \
+                [microns [$die xMax]] [microns [$die yMax]] $core_width $core_height]}] $aspect]
+}
+
+# Outline of a level with its own targets: die area and shape, core inset on the site and row grid
+if {$own_targets} {
+    set problems {}
+    set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
+    set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+    set die_area [expr {$die_width * $die_height}]
+    set die_ratio [expr {$die_width / $die_height}]
+    if {$die_area > $target(die_area_max)} {
+        lappend problems [format "die %.3f x %.3f um, %.0f um2 over %g" $die_width $die_height $die_area $target(die_area_max)]
+    }
+    lassign $target(die_aspect) ratio_min ratio_max
+    if {$die_ratio < $ratio_min || $die_ratio > $ratio_max} {
+        lappend problems [format "width/height %.3f outside %g to %g" $die_ratio $ratio_min $ratio_max]
+    }
+    set insets [list west [expr {[$core xMin] - [$die xMin]}] south [expr {[$core yMin] - [$die yMin]}] \
+        east [expr {[$die xMax] - [$core xMax]}] north [expr {[$die yMax] - [$core yMax]}]]
+    foreach {side inset} $insets {
+        if {$inset != round($target(core_margin) * $dbu)} {
+            lappend problems [format "core inset %.3f um on the %s, wanted %.3f" [microns $inset] $side $target(core_margin)]
+        }
+    }
+    set site [expr {round($target(site_width) * $dbu)}]
+    set row [expr {round($target(row_height) * $dbu)}]
+    set core_sites [expr {double([$core xMax] - [$core xMin]) / $site}]
+    set core_rows [expr {double([$core yMax] - [$core yMin]) / $row}]
+    if {$core_sites != round($core_sites)} {
+        lappend problems [format "core %.3f um wide, %.2f sites of %g um" $core_width $core_sites $target(site_width)]
+    }
+    if {$core_rows != round($core_rows)} {
+        lappend problems [format "core %.3f um high, %.2f rows of %g um" $core_height $core_rows $target(row_height)]
+    }
+    judge outline [expr {![llength $problems]}] \
+        [expr {[llength $problems] ? [join $problems {; }] : [format \
+            "die %.3f x %.3f um, %.0f um2 of at most %g, width/height %.3f within %g to %g, core inset %.3f um on every side, %d sites by %d rows" \
+            $die_width $die_height $die_area $target(die_area_max) $die_ratio $ratio_min $ratio_max \
+            $target(core_margin) [expr {round($core_sites)}] [expr {round($core_rows)}]]}]
+}
 
 # Find the macros, west to east
 set macros {}
@@ -180,7 +303,7 @@ proc pin_side {inst} {
     expr {$count == 0 ? "none" : $sum / $count > $middle ? "east" : "west"}
 }
 
-# Hold each pair: west macro MY with pins east, east macro R0 with pins west, channel of 14 um or more
+# Hold each pair: west macro MY with pins east, east macro R0 with pins west, channel of at least channel_min
 set problems {}
 set channels {}
 if {[llength $macros] == 8} {
@@ -195,7 +318,7 @@ if {[llength $macros] == 8} {
         }
         set channel [expr {[microns [[$east getBBox] xMin]] - [microns [[$west getBBox] xMax]]}]
         lappend channels [format %.2f $channel]
-        if {$channel < 14.0} {
+        if {$channel < $channel_min} {
             lappend problems [format "channel %s to %s %.2f um" $west_name $east_name $channel]
         }
     }
@@ -205,7 +328,7 @@ if {[llength $macros] == 8} {
 judge "macro pairs" [expr {![llength $problems]}] \
     [expr {[llength $problems] ? [join $problems {; }] : "4 pairs facing channels of $channels um"}]
 
-# Find the gaps under 14 um beside a macro, across the row's height
+# Find the gaps narrower than a channel beside a macro, across the row's height
 set gaps {}
 set row_top $core_ly
 set west_edge $core_lx
@@ -219,7 +342,7 @@ lappend gaps [list $west_edge $core_ux]
 set narrow {}
 foreach gap $gaps {
     lassign $gap lx ux
-    if {$ux - $lx > 0.0005 && $ux - $lx < 14.0} {
+    if {$ux - $lx > 0.0005 && $ux - $lx < $channel_min} {
         lappend narrow $gap
     }
 }
@@ -487,6 +610,22 @@ foreach inst [$block getInsts] {
 judge "scan flops" [expr {![llength $plain] && [llength $scan_flops]}] \
     "[llength $scan_flops] scan flops, [llength $plain] without scan[expr {[llength $plain] ? ": [join [lrange $plain 0 4] {, }]" : ""}], [dict size $exempt] listed by the flow"
 
+# Find the spare groups by their names, spare_NNN_<kind>_<index> and spare_NNN_flop
+set spare_groups [dict create]
+set spare_flops {}
+set spare_flop_set [dict create]
+if {$check_spares} {
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group kind]} {
+            dict lappend spare_groups $group $inst
+            if {$kind eq "flop"} {
+                lappend spare_flops $inst
+                dict set spare_flop_set $inst 1
+            }
+        }
+    }
+}
+
 # Clock port that reaches a net through buffers, inverters and clock gates
 proc clock_of {net} {
     if {[dict exists $::clock_memo $net]} {
@@ -518,6 +657,25 @@ proc clock_of {net} {
     return $clock
 }
 set clock_memo [dict create]
+
+# Input port that drives a net through buffers alone
+proc buffered_port {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set input [$inst findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                return [buffered_port [$input getNet]]
+            }
+        }
+    }
+    return ""
+}
 
 # Next scan flop or output port on a chain, passing buffers and inverters that repair may add,
 # clock inverters among them
@@ -625,7 +783,7 @@ if {$stitched} {
             set last $object
             incr length
             set flop_clock [clock_of [[$object findITerm CLK] getNet]]
-            if {$flop_clock ne $clock} {
+            if {$flop_clock ne $clock && ![dict exists $spare_flop_set $object]} {
                 dict incr others [expr {$flop_clock eq "" ? "no clock" : $flop_clock}]
             }
             set net [scan_output $object]
@@ -649,22 +807,26 @@ if {$stitched} {
 }
 
 # Judge the chains, or say plainly that they are not stitched yet
+set chain_items {"scan chains" "chain balance" "chain cover" "chain ends"}
+if {$check_spares} {
+    lappend chain_items "spare flops in chains"
+}
 if {!$stitched} {
     set note "not stitched yet"
     set ok [expr {$unstitched eq "1"}]
     if {$ok} {
         append note ", as CHECK_UNSTITCHED states for this stage"
     }
-    foreach item {"scan chains" "chain balance" "chain cover" "chain ends"} {
+    foreach item $chain_items {
         judge $item $ok $note
     }
 } elseif {$unstitched eq "1"} {
-    foreach item {"scan chains" "chain balance" "chain cover" "chain ends"} {
+    foreach item $chain_items {
         judge $item 0 "CHECK_UNSTITCHED states no chains, but the design has them"
     }
 } else {
     judge "scan chains" [expr {![llength $problems]}] \
-        [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : "8 chains, 0 to 6 on clk, 7 on db_clk, none mixing clocks"}]
+        [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : "8 chains, 0 to 6 on clk, 7 on db_clk, none mixing clocks[expr {$check_spares ? ", spare flops judged apart" : ""}]"}]
 
     # Balance the clk chains within 1% of the longest
     set clk_lengths [lrange $lengths 0 6]
@@ -673,20 +835,56 @@ if {!$stitched} {
     judge "chain balance" [expr {$longest - $shortest <= 0.01 * $longest}] \
         "clk chains of $shortest to $longest flops, at most [expr {int(0.01 * $longest)}] apart"
 
-    set chained [dict size $seen]
-    judge "chain cover" [expr {$chained == [llength $scan_flops]}] \
-        "$chained of [llength $scan_flops] scan flops on chains"
+    # Count the spare flops apart, since their own item holds them to the clk chains
+    set chained 0
+    dict for {inst index} $seen {
+        if {![dict exists $spare_flop_set $inst]} {
+            incr chained
+        }
+    }
+    set functional [llength [lmap inst $scan_flops { expr {[dict exists $spare_flop_set $inst] ? [continue] : 1} }]]
+    judge "chain cover" [expr {$chained == $functional}] \
+        "$chained of $functional scan flops on chains[expr {$check_spares ? ", [llength $spare_flops] spare flops judged apart" : ""}]"
 
     judge "chain ends" [expr {![llength $ends] && $first_stages > 0}] \
         [expr {[llength $ends] ? [join $ends {; }] : "no chain ends on one of the $first_stages synchronizer first stages"}]
+
+    # Hold every spare flop to a clk chain
+    if {$check_spares} {
+        set problems {}
+        set per_chain [dict create]
+        foreach index {0 1 2 3 4 5 6 7} {
+            dict set per_chain $index 0
+        }
+        foreach inst $spare_flops {
+            if {![dict exists $seen $inst]} {
+                lappend problems "[$inst getName] on no chain"
+                continue
+            }
+            set index [dict get $seen $inst]
+            dict incr per_chain $index
+            if {[lindex $chain_clocks $index] ne "clk"} {
+                lappend problems "[$inst getName] on chain $index ([lindex $chain_clocks $index])"
+            }
+        }
+        if {![llength $spare_flops]} {
+            lappend problems "no spare flops"
+        }
+        set counts [join [lmap {index count} $per_chain { string cat "$index: $count" }] {, }]
+        judge "spare flops in chains" [expr {![llength $problems]}] \
+            [format "%s, %d spare flops, per chain %s" \
+                [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : "all on clk chains"}] \
+                [llength $spare_flops] $counts]
+    }
 }
 
 # Hold SLVT to 28% of the standard cells, taps and other physical cells aside
+set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    if {[$master isBlock] || [$master getType] in $physical_types} {
         continue
     }
     incr cells
@@ -707,6 +905,251 @@ foreach inst [$block getInsts] {
 }
 judge "no 256x128" [expr {![llength $withdrawn]}] \
     "fakeram_256x128 instances: [llength $withdrawn][expr {[llength $withdrawn] ? " ([join $withdrawn {, }])" : ""}]"
+
+# Spare items, for a level whose targets ask for spares
+if {$check_spares} {
+    # Hold each group complete, its inputs on its own ties and its cells fixed
+    set problems {}
+    set fixed 0
+    dict for {group insts} $spare_groups {
+        set families [dict create]
+        set ties [list spare_${group}_low spare_${group}_high]
+        foreach inst $insts {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+                incr fixed
+            } else {
+                lappend problems "$name is [string tolower [$inst getPlacementStatus]], not fixed"
+            }
+            if {[dict exists $spare_flop_set $inst]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^([A-Z]+[0-9]*)x} $master -> family]} {
+                set family $master
+            }
+            dict incr families $family
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    lappend problems "$name $pin unconnected"
+                } elseif {[$net getName] ni $ties} {
+                    lappend problems "$name $pin on [$net getName]"
+                }
+            }
+        }
+        dict for {family count} $target(spare_group) {
+            set found [expr {[dict exists $families $family] ? [dict get $families $family] : 0}]
+            if {$found != $count} {
+                lappend problems "spare_$group has $found $family, wanted $count"
+            }
+        }
+        dict for {family found} $families {
+            if {![dict exists $target(spare_group) $family]} {
+                lappend problems "spare_$group has $found $family"
+            }
+        }
+
+        # Hold each tie net to the group's own cells
+        foreach tie {low high} {
+            set net [$block findNet spare_${group}_$tie]
+            if {$net eq "NULL"} {
+                lappend problems "spare_$group has no $tie tie net"
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set owner [[$iterm getInst] getName]
+                if {![string match spare_${group}_* $owner]} {
+                    lappend problems "spare_${group}_$tie reaches $owner [[$iterm getMTerm] getName]"
+                } elseif {[$iterm isOutputSignal] && $owner ne "spare_${group}_tie_$tie"} {
+                    lappend problems "spare_${group}_$tie driven by $owner"
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lappend problems "spare_${group}_$tie reaches the port [$bterm getName]"
+            }
+        }
+    }
+    if {![dict size $spare_groups]} {
+        lappend problems "no spare groups"
+    }
+    set kit [join [lmap {family count} $target(spare_group) { string cat "$count $family" }] {, }]
+    judge "spare groups" [expr {![llength $problems]}] \
+        [expr {[llength $problems] ? "[join [lrange $problems 0 9] {; }][expr {[llength $problems] > 10 ? " and [expr {[llength $problems] - 10}] more" : ""}]" \
+            : "[dict size $spare_groups] groups of $kit, inputs on their own ties, $fixed cells fixed"}]
+
+    # Sum the spare area against the standard cells, physical cells aside
+    set standard_area 0.0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in $physical_types} {
+            continue
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set standard_area [expr {$standard_area + $area}]
+        if {[regexp {^spare_\d+_} [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
+    }
+    lassign $target(spare_area) share_min share_max
+    set share [expr {$standard_area > 0 ? $spare_area / $standard_area : 0.0}]
+    judge "spare area" [expr {$share >= $share_min && $share <= $share_max}] \
+        [format "%.0f um2 of spare cells, %.2f%% of %.0f um2 of standard cells, held to %g%% to %g%%" \
+            $spare_area [expr {100 * $share}] $standard_area [expr {100 * $share_min}] [expr {100 * $share_max}]]
+
+    # Box each group over its cells, flop included
+    set boxes [dict create]
+    dict for {group insts} $spare_groups {
+        set lx inf
+        set ly inf
+        set ux -inf
+        set uy -inf
+        foreach inst $insts {
+            set box [$inst getBBox]
+            set lx [expr {min($lx, [$box xMin])}]
+            set ly [expr {min($ly, [$box yMin])}]
+            set ux [expr {max($ux, [$box xMax])}]
+            set uy [expr {max($uy, [$box yMax])}]
+        }
+        dict set boxes $group [list $lx $ly $ux $uy]
+    }
+
+    # File the groups in tiles of the reach, each group in every tile that its box plus the reach touches
+    # A cell within reach of a group then finds it in its own tile, so only the cells out of reach
+    # are measured against every group.
+    set reach [expr {$target(spare_reach) * $dbu}]
+    set tiles [dict create]
+    dict for {group box} $boxes {
+        lassign $box lx ly ux uy
+        for {set column [expr {int(floor(($lx - $reach) / $reach))}]} {$column <= int(floor(($ux + $reach) / $reach))} {incr column} {
+            for {set row [expr {int(floor(($ly - $reach) / $reach))}]} {$row <= int(floor(($uy + $reach) / $reach))} {incr row} {
+                dict lappend tiles $column,$row $group
+            }
+        }
+    }
+
+    # Measure each placed cell's centre to the nearest group
+    set farthest ""
+    set farthest_distance -1.0
+    set nearest_group ""
+    set out_of_reach 0
+    set measured 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in $physical_types || ![$inst isPlaced]
+                || [regexp {^spare_\d+_} [$inst getName]]} {
+            continue
+        }
+        incr measured
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set tile "[expr {int(floor($x / $reach))}],[expr {int(floor($y / $reach))}]"
+        set candidates [expr {[dict exists $tiles $tile] ? [dict get $tiles $tile] : {}}]
+        set best inf
+        set best_group ""
+        foreach search {tile all} {
+            foreach group $candidates {
+                lassign [dict get $boxes $group] lx ly ux uy
+                set dx [expr {max($lx - $x, 0, $x - $ux)}]
+                set dy [expr {max($ly - $y, 0, $y - $uy)}]
+                set distance [expr {hypot($dx, $dy)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set best_group $group
+                }
+            }
+            if {$best <= $reach} {
+                break
+            }
+            set candidates [dict keys $boxes]
+        }
+        if {$best > $reach} {
+            incr out_of_reach
+        }
+        if {$best > $farthest_distance} {
+            set farthest_distance $best
+            set farthest $inst
+            set nearest_group $best_group
+        }
+    }
+    if {$farthest eq "" || ![dict size $boxes]} {
+        judge "spare reach" 0 "no placed cells or no spare groups to measure"
+    } else {
+        set box [$farthest getBBox]
+        judge "spare reach" [expr {$out_of_reach == 0}] \
+            [format "%d of %d cells out of reach, %s at (%.2f, %.2f) um the farthest, %.2f um from spare_%s, limit %g um" \
+                $out_of_reach $measured [$farthest getName] [microns [$box xMin]] [microns [$box yMin]] \
+                [microns $farthest_distance] $nearest_group $target(spare_reach)]
+    }
+
+    # Hold each spare flop to its master, clock, tie and scan enable
+    set problems {}
+    lassign $target(spare_flops) flops_min flops_max
+    set flop_count [llength $spare_flops]
+    if {$flop_count < $flops_min} {
+        lappend problems "$flop_count flops, fewer than $flops_min"
+    } elseif {$flop_count > $flops_max} {
+        lappend problems "$flop_count flops, more than $flops_max"
+    }
+    foreach inst $spare_flops {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master ne $target(spare_flop_master)} {
+            lappend problems "$name is a $master"
+            continue
+        }
+        regexp {^spare_(\d+)_} $name -> group
+        set clock_net [[$inst findITerm CLK] getNet]
+        set clock [expr {$clock_net eq "NULL" ? "" : [clock_of $clock_net]}]
+        if {$clock ne "clk"} {
+            lappend problems "$name clocked by [expr {$clock eq "" ? "no port" : $clock}]"
+        }
+        set data [[$inst findITerm D] getNet]
+        if {$data eq "NULL" || [$data getName] ne "spare_${group}_low"} {
+            lappend problems "$name D on [expr {$data eq "NULL" ? "nothing" : [$data getName]}]"
+        }
+        set enable [[$inst findITerm SE] getNet]
+        set enable_port [expr {$enable eq "NULL" ? "" : [buffered_port $enable]}]
+        if {$enable_port ne "scan_en"} {
+            lappend problems "$name SE on [expr {$enable eq "NULL" ? "nothing" : [$enable getName]}]"
+        }
+    }
+
+    # Count the flops in a grid over the standard-cell region above the macro row
+    # The flops in the row's channels are counted with the band above it.
+    lassign $target(spare_flop_grid) columns rows least
+    set regions [lrepeat [expr {$columns * $rows}] 0]
+    foreach inst $spare_flops {
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        set column [expr {int(floor(($x - $core_lx) / ($core_ux - $core_lx) * $columns))}]
+        set row [expr {int(floor(($y - $row_top) / ($core_uy - $row_top) * $rows))}]
+        set column [expr {min(max($column, 0), $columns - 1)}]
+        set row [expr {min(max($row, 0), $rows - 1)}]
+        set slot [expr {$row * $columns + $column}]
+        lset regions $slot [expr {[lindex $regions $slot] + 1}]
+    }
+    set sparse [llength [lmap held $regions { expr {$held < $least ? 1 : [continue]} }]]
+    if {$sparse} {
+        lappend problems "$sparse of [llength $regions] regions hold fewer than $least"
+    }
+    set bands {}
+    for {set row 0} {$row < $rows} {incr row} {
+        lappend bands [join [lrange $regions [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]] " "]
+    }
+    set spread [format "per region west to east, south band first: %s, at least %d" [join $bands { / }] $least]
+    judge "spare flops" [expr {![llength $problems]}] \
+        [expr {[llength $problems] ? "[join [lrange $problems 0 9] {; }]; $spread" : [format \
+            "%d flops of %d to %d, all %s on clk, their own low ties and scan_en, %s" \
+            $flop_count $flops_min $flops_max $target(spare_flop_master) $spread]}]
+}
 
 # Verdict
 if {$failures} {

@@ -73,13 +73,52 @@ slvt_raised         slvt share       FAIL  cells SLVT
 macro_256x128       no 256x128       FAIL  u_sram_withdrawn
 "
 
+# A level with its own targets gets the runs of its outline and spare cells as well
+settings=${CHECK_FLOW_DIR:-flow/${GRADE:-$design}}
+if [ -f "$settings/targets.tcl" ]; then
+    echo "run_faults: $settings/targets.tcl found, adding the runs of its targets"
+    runs="$runs
+die_narrowed          place  0
+start_exceeded        place  0
+spare_nand2_missing   place  0
+spare_input_retied    place  0
+cell_far_from_spares  place  0
+spare_flops_removed   place  0
+spare_flops_crowded   place  0
+spare_flop_unchained  place  0
+spare_flop_db_chain   place  0
+spare_flop_db_clk     place  0
+"
+    expectations="$(echo "$expectations" | grep -v -E '^(die_widened|rows_trimmed) +outline ')
+rows_trimmed          outline                FAIL  on the north
+die_widened           outline                FAIL  um2 over
+die_narrowed          outline                FAIL  outside 1.9 to 2.1
+start_exceeded        utilization            FAIL  of the core
+spare_nand2_missing   spare groups           FAIL  spare_000 has 1 NAND2, wanted 2
+spare_input_retied    spare groups           FAIL  spare_000_nor2_0 A on spare_001_low
+cell_far_from_spares  spare reach            FAIL  cells out of reach
+spare_flops_removed   spare flops            FAIL  39 flops, fewer than 40
+spare_flops_crowded   spare flops            FAIL  regions hold fewer than
+spare_flop_unchained  spare flops in chains  FAIL  on no chain
+spare_flop_db_chain   spare flops in chains  FAIL  on chain 7 (db_clk)
+spare_flop_db_clk     spare flops            FAIL  clocked by db_clk
+"
+fi
+
 # Apply one run's fault to a copy of its input and run the floorplan check
+# A fault script ending in .sh changes a copy of the synthesized netlist instead of the DEF.
 run_check() {
     local name=$1 stage=$2 unstitched=$3
     local dir=$work/$name
     local def=$work/input/$stage.def
+    local netlist=$work/input/synth.v
     local flow=flow
     mkdir -p "$dir"
+    if [ -f flow/checks/faults/$name.sh ]; then
+        FAULT_NETLIST_IN=$netlist FAULT_NETLIST_OUT=$dir/synth.v flow/checks/faults/$name.sh > "$dir/fault.log" 2>&1 ||
+            { echo "run_faults: $name could not be applied"; tail -3 "$dir/fault.log"; return; }
+        netlist=$dir/synth.v
+    fi
     if [ -f flow/checks/faults/$name.tcl ]; then
         FAULT_DEF_IN=$def FAULT_DEF_OUT=$dir/$stage.def FAULT_SCRIPT=flow/checks/faults/$name.tcl \
             $openroad flow/checks/faults/apply_fault.tcl > "$dir/fault.log" 2>&1 ||
@@ -92,7 +131,7 @@ run_check() {
         echo "set_routing_layers -signal M2-M8 -clock M2-M8" >> "$dir/flow/stages/floorplan.tcl"
         flow=$dir/flow
     fi
-    CHECK_DEF=$def CHECK_NETLIST=$work/input/synth.v CHECK_FLOW=$flow CHECK_UNSTITCHED=$unstitched \
+    CHECK_DEF=$def CHECK_NETLIST=$netlist CHECK_FLOORPLAN_DEF=$work/input/floorplan.def CHECK_FLOW=$flow CHECK_UNSTITCHED=$unstitched \
         $openroad flow/checks/check_floorplan.tcl > "$dir/check.log" 2>&1
     echo $? > "$dir/status"
     echo "run_faults: $name checked, exit $(cat "$dir/status")"

@@ -76,6 +76,34 @@ proc chain_flops {index} {
     return $flops
 }
 
+# Take a flop off its chain, joining its neighbours
+proc unchain {flop} {
+    set scan_input [$flop findITerm SI]
+    set source [$scan_input getNet]
+    lassign [chain_next [output_net $flop]] kind next
+    if {$kind eq "flop"} {
+        [$next findITerm SI] disconnect
+        [$next findITerm SI] connect $source
+    } elseif {$kind eq "port"} {
+        $next disconnect
+        $next connect $source
+    } else {
+        error "[$flop getName] is on no chain"
+    }
+    $scan_input disconnect
+}
+
+# Spare flops in name order
+proc spare_flops {} {
+    set flops {}
+    foreach inst [$::block getInsts] {
+        if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+            lappend flops $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+}
+
 puts "fault: applying [file tail $::env(FAULT_SCRIPT)]"
 source $::env(FAULT_SCRIPT)
 write_def $::env(FAULT_DEF_OUT)
