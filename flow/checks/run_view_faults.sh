@@ -8,9 +8,14 @@ views=${1:-build/$design/views}
 work=${2:-build/checks/view_faults}
 export VIEW_TIMING=${VIEW_TIMING:-func:slow func:typical func:fast shift:slow}
 abstract_reference=tests/cases/abstract_release_1_0.txt
+outline=${OUTLINE_DEF:-}
 
 if [ ! -s "$views/$design.lef" ] || [ ! -s "$views/${design}_func_tt.lib" ]; then
     echo "run_view_faults: FAIL, no views in $views; run make views first"
+    exit 1
+fi
+if [ -n "$outline" ] && [ ! -s "$outline" ]; then
+    echo "run_view_faults: FAIL, the outline $outline is missing or empty"
     exit 1
 fi
 
@@ -24,8 +29,25 @@ empty_netlist     | $design.v             | empty    | netlist_slow             
 missing_abstract  | $design.lef           | remove   | lef                            | missing
 obstructed_pins   | $design.lef           | obstruct | lef                            | lie under obstructions
 cut_constraints   | ${design}_func_ss.sdc | truncate | netlist_slow                   | cannot be read
+"
+
+# Add the abstract's own runs
+# A derivative with OUTLINE_DEF set keeps release 1.0's pins in their order on a die of its own,
+# so a small move along the edge passes there and its runs break the order instead.
+if [ -n "$outline" ]; then
+    echo "run_view_faults: abstract held to the outline of $outline and to the pin order of $abstract_reference"
+    runs+="
+swapped_pins      | $design.lef           | swap      | abstract | holds db_clk, reference clk
+pin_on_north_edge | $design.lef           | edge      | abstract | edge of desc_valid: north, reference south
+pin_on_m6         | $design.lef           | layer     | abstract | layers of db_valid: M6, reference M4
+turned_pin        | $design.lef           | direction | abstract | direction of db_ready: INPUT, reference OUTPUT
+wide_abstract     | $design.lef           | widen     | abstract | size:
+"
+else
+    runs+="
 moved_pin         | $design.lef           | move     | abstract                       | missing: shape desc_valid M7 rect 92.288
 "
+fi
 
 # Link every view into a folder of the run's own and change one file in a copy
 make_views() {
@@ -45,6 +67,15 @@ make_views() {
             "$views/$file" > "$dir/$file" ;;
         move) awk '/^ *PIN desc_valid$/ { pin = 1 } /^ *END desc_valid$/ { pin = 0 }
             pin && $1 == "RECT" { $2 += 0.2; $4 += 0.2 } { print }' "$views/$file" > "$dir/$file" ;;
+        swap) sed -E 's/^( *(PIN|END) )clk$/\1clk_swapped/; s/^( *(PIN|END) )db_clk$/\1clk/; s/^( *(PIN|END) )clk_swapped$/\1db_clk/' \
+            "$views/$file" > "$dir/$file" ;;
+        edge) awk '/^ *SIZE / { height = $4 } /^ *PIN desc_valid$/ { pin = 1 } /^ *END desc_valid$/ { pin = 0 }
+            pin && $1 == "RECT" { bottom = $3; $3 = height - $5; $5 = height - bottom } { print }' "$views/$file" > "$dir/$file" ;;
+        layer) awk '/^ *PIN db_valid$/ { pin = 1 } /^ *END db_valid$/ { pin = 0 }
+            pin && $1 == "LAYER" { $2 = "M6" } { print }' "$views/$file" > "$dir/$file" ;;
+        direction) awk '/^ *PIN db_ready$/ { pin = 1 } /^ *END db_ready$/ { pin = 0 }
+            pin && $1 == "DIRECTION" { $2 = "INPUT" } { print }' "$views/$file" > "$dir/$file" ;;
+        widen) awk '/^ *SIZE / { $2 += 1.08 } { print }' "$views/$file" > "$dir/$file" ;;
         remove) ;;
     esac
 }
@@ -66,7 +97,12 @@ while IFS='|' read -r name file change sessions text; do
         VIEWS_DIR=$dir CHECK_ONLY="$read_back" tclsh flow/checks/check_views.tcl >> "$work/$name.log" 2>&1 || status=1
     fi
     if [[ " $sessions " == *" abstract "* ]]; then
-        flow/checks/compare_abstract.py compare "$dir/$design.lef" $abstract_reference >> "$work/$name.log" 2>&1 || status=1
+        if [ -n "$outline" ]; then
+            flow/checks/compare_abstract.py compare-order "$dir/$design.lef" $abstract_reference --def "$outline" \
+                >> "$work/$name.log" 2>&1 || status=1
+        else
+            flow/checks/compare_abstract.py compare "$dir/$design.lef" $abstract_reference >> "$work/$name.log" 2>&1 || status=1
+        fi
     fi
     echo "run_view_faults: $name read, exit $status"
     if [ "$name" = clean ]; then
