@@ -254,7 +254,7 @@ VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_TIMING := func:slow func:typical func:fast shift:slow shift:fast
 VIEW_CONSTRAINTS := func:slow func:fast shift:slow shift:fast
 VIEWS_CHECK = VIEWS_DIR=$(VIEWS_DIR) VIEW_TIMING='$(VIEW_TIMING)' tclsh flow/checks/check_views.tcl
-.PHONY: view-faults
+.PHONY: view-faults floorplan-picture congestion-map
 views: $(BUILD_DIR)/final.gds
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	@echo "make: abstract, netlist and pins"
@@ -284,14 +284,17 @@ views: $(BUILD_DIR)/final.gds
 	done
 	@echo "make: reading the views back"
 	$(VIEWS_CHECK)
-	@echo "make: abstract against release 1.0's"
-	$(PYTHON_EXE) flow/checks/compare_abstract.py compare $(VIEWS_DIR)/$(DESIGN_TOP).lef tests/cases/abstract_release_1_0.txt
+	@echo "make: abstract against release 1.0's$(if $(PIN_REFERENCE_GRADE), pin order on the level's own outline)"
+	$(PYTHON_EXE) flow/checks/compare_abstract.py $(if $(PIN_REFERENCE_GRADE),compare-order,compare) \
+		$(VIEWS_DIR)/$(DESIGN_TOP).lef tests/cases/abstract_release_1_0.txt \
+		$(if $(PIN_REFERENCE_GRADE),--def $(BUILD_DIR)/final.def)
 	@ls -l $(VIEWS_DIR)
 
 # Show that the read-back fails on a truncated, renamed, empty or missing view, on pins under
 # an obstruction and on cut constraints, and the abstract comparison on a moved pin
 view-faults:
-	VIEW_TIMING='$(VIEW_TIMING)' flow/checks/run_view_faults.sh $(VIEWS_DIR)
+	VIEW_TIMING='$(VIEW_TIMING)' $(if $(PIN_REFERENCE_GRADE),OUTLINE_DEF=$(BUILD_DIR)/final.def) \
+		flow/checks/run_view_faults.sh $(VIEWS_DIR)
 
 # Checks
 # A late change is never placed in CI, so its early run reads the changed RTL's netlist.
@@ -324,6 +327,25 @@ picture: $(BUILD_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(BUILD_DIR)/layout_full.png \
 		openroad -no_init -exit flow/picture.tcl
 	convert $(BUILD_DIR)/layout_full.png -resize 800x -colors 64 doc/images/layout$(IMAGE_SUFFIX).png
+
+# Draw the floorplan, with the macro row, taps, pins and grid
+floorplan-picture: $(BUILD_DIR)/floorplan.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/floorplan.def PICTURE_PNG=$(BUILD_DIR)/floorplan_full.png \
+		PICTURE_SUPPLY=1 openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD_DIR)/floorplan_full.png -resize 800x -colors 64 doc/images/floorplan$(IMAGE_SUFFIX).png
+
+# Draw the layout and the congestion map after global routing, of a floorplan trial or of the
+# level itself
+ROUTED_GLOBALLY = $(BUILD_DIR)/$(if $(FLOOR_TRIAL),global_route,route).def
+TRIAL_IMAGE = doc/images/$(if $(FLOOR_TRIAL),trial_$(FLOOR_TRIAL)$(IMAGE_SUFFIX),global_route$(IMAGE_SUFFIX))
+congestion-map: $(if $(FLOOR_TRIAL),,$(BUILD_DIR)/route.odb)
+	$(PYTHON_EXE) flow/congestion_map.py --def $(ROUTED_GLOBALLY) --report $(BUILD_DIR)/congestion_repair.rpt \
+		--macro-lef $(PLATFORM)/lef/$(firstword $(MACROS)).lef --width 800 \
+		--title "$(GRADE)$(if $(FLOOR_TRIAL), trial $(FLOOR_TRIAL)): gcells over the adjusted capacity after global routing" \
+		--out $(TRIAL_IMAGE)_congestion.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_GLOBALLY) PICTURE_PNG=$(BUILD_DIR)/global_route_full.png \
+		openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD_DIR)/global_route_full.png -resize 600x -colors 64 $(TRIAL_IMAGE).png
 
 # Draw where a late change's new cells stand: the patch red, tap buffers blue, repair orange,
 # the new flop green
@@ -499,7 +521,8 @@ signoff:
 # model and bench are the frozen ones with the patches applied; the frozen base has only its lock
 # and design checks. Both grades' flows run to placement, and the checks of each placed design then
 # run side by side. Each late change is checked at netlist level, the base netlist with its patch
-# proved equal to the changed RTL's, and has its early sign-off run on that netlist. Each step
+# proved equal to the changed RTL's, and has its early sign-off run on that netlist. The compact
+# derivative's flow runs to placement, with its floorplan check, its faults and its early run. Each step
 # writes its own log, and every step runs even after another fails. A step whose placement failed
 # is counted as failed, not run.
 CI_DIR = build/ci
@@ -507,7 +530,9 @@ CI_CHAINS := "check-floorplan check-netlists check-faults" "equiv" "early"
 CI_GRADE := coyote_txs_1ghz
 CI_GRADE_CHAIN := check-floorplan early
 CI_CHANGE_CHAIN := check-patch check-patch-fault early
-CI_STEP_COUNT := 20
+CI_COMPACT := coyote_txs_compact
+CI_COMPACT_CHAINS := "check-floorplan check-faults" "early"
+CI_STEP_COUNT := 24
 SIGNOFF_JOBS ?= 6
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
@@ -544,6 +569,11 @@ ci:
 	( run_step 1ghz-place GRADE=$(CI_GRADE) place; \
 		run_after 1ghz-place $(CI_GRADE) 1ghz- $(CI_GRADE_CHAIN) & \
 		run_after 1ghz-place coyote_txs_1ghz_eco 1ghz-eco- $(CI_CHANGE_CHAIN) & \
+		wait ) & \
+	( run_step compact-place GRADE=$(CI_COMPACT) place; \
+		for chain in $(CI_COMPACT_CHAINS); do \
+			run_after compact-place $(CI_COMPACT) compact- $$chain & \
+		done; \
 		wait ) & \
 	wait; \
 	passed=$$(find $(CI_DIR) -name '*.passed' | wc -l); \

@@ -77,10 +77,21 @@ proc snake_order {points} {
 # would each need hold buffers. Each branch is run through by location, and from the south-west
 # corner on, the next branch is the one whose nearer end lies closest to where the chain stands.
 proc order_chains {insts count} {
+    # Set the spare flops aside, to be stitched in beside their nearest flop
+    set spares {}
+    set others {}
+    foreach inst $insts {
+        if {[string match spare_*_flop [$inst getName]]} {
+            lappend spares $inst
+        } else {
+            lappend others $inst
+        }
+    }
+
     # Group the flops by clock net, each in location order
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set branches [dict create]
-    foreach inst $insts {
+    foreach inst $others {
         lassign [$inst getLocation] x y
         set clock_net [[[$inst findITerm CLK] getNet] getName]
         dict lappend branches $clock_net [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -114,6 +125,28 @@ proc order_chains {insts count} {
         set driver [[[ord::get_db_block] findNet $clock_net] getFirstOutput]
         set branch [expr {$driver eq "NULL" ? $clock_net : [[$driver getInst] getName]}]
         puts [format "scan: branch of %s, %d flops" $branch [llength $points]]
+    }
+
+    # Put each spare flop right after the flop nearest to it, so that it joins that flop's chain
+    foreach spare $spares {
+        lassign [$spare getLocation] x y
+        set x [expr {double($x) / $dbu}]
+        set y [expr {double($y) / $dbu}]
+        set nearest 0
+        set best ""
+        set position 0
+        foreach point $ordered {
+            set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $position
+            }
+            incr position
+        }
+        set ordered [linsert $ordered [expr {$nearest + 1}] [list $spare $x $y]]
+    }
+    if {[llength $spares]} {
+        puts "scan: [llength $spares] spare flops stitched in beside their nearest flops"
     }
 
     # Cut the order into chains of equal length

@@ -1,11 +1,11 @@
 # Coyote-TXS compact derivative at 800 MHz, layout settings
 # Each value is derived in the floorplan document of the compact derivative.
 
-# Outline: a die of at most 29,844 um2, width over height about 2, core on whole sites and rows
-# The core is 4,448 sites by 436 rows; the margin is the grades', a multiple of the row height
+# Outline: a die of at most 29,844 um2, width over height 1.9, core on whole sites and rows
+# The core is 4,331 sites by 448 rows; the margin is the grades', a multiple of the row height
 # and of the M4 pitch, so that the SRAM pins of a row flush with the core edge lie on M4 tracks.
-set die_width 244.512
-set die_height 122.040
+set die_width 238.194
+set die_height 125.280
 set core_margin 2.16
 
 # Macro row, west to east, flush with the south core edge as in the grades
@@ -32,7 +32,9 @@ set scan_chains {clk 7 db_clk 1}
 set scan_strip_height 5.4
 
 # Placement
-set place_density 0.70
+# The standard cells fill 61% of their free area at the start of placement, so a density just
+# above that spreads them over the whole core.
+set place_density 0.64
 set slvt_limit 0.28
 
 # Routing: go on to detailed routing only where setup at global routing misses by no more than
@@ -64,11 +66,11 @@ set eco_setup_floor 0
 set cts_max_skew 40
 set cts_options {}
 
-# Spare groups on a grid of 18 by 9 points over the core, those beside the SRAMs left out, and a
-# scan flop in the groups on a slanted lattice of two points in five
-set spare_columns 18
-set spare_rows 9
-set spare_flop_lattice {5 {0 3}}
+# Spare groups on a grid of 20 by 10 points over the core, those beside the SRAMs left out, and a
+# scan flop in the groups on a slanted lattice of one point in three
+set spare_columns 20
+set spare_rows 10
+set spare_flop_lattice {3 {0}}
 set spare_flops_min 40
 set spare_flops_max 60
 

@@ -3,4 +3,5 @@
 # The core is 4,331 sites by 448 rows.
 set die_width 238.194
 set die_height 125.280
+set place_density 0.70
 set floor_trial_stop 1
