@@ -254,7 +254,7 @@ VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_TIMING := func:slow func:typical func:fast shift:slow shift:fast
 VIEW_CONSTRAINTS := func:slow func:fast shift:slow shift:fast
 VIEWS_CHECK = VIEWS_DIR=$(VIEWS_DIR) VIEW_TIMING='$(VIEW_TIMING)' tclsh flow/checks/check_views.tcl
-.PHONY: view-faults floorplan-picture congestion-map
+.PHONY: view-faults floorplan-picture congestion-map unit-regions
 views: $(BUILD_DIR)/final.gds
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	@echo "make: abstract, netlist and pins"
@@ -346,6 +346,11 @@ congestion-map: $(if $(FLOOR_TRIAL),,$(BUILD_DIR)/route.odb)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_GLOBALLY) PICTURE_PNG=$(BUILD_DIR)/global_route_full.png \
 		openroad -no_init -exit flow/picture.tcl
 	convert $(BUILD_DIR)/global_route_full.png -resize 600x -colors 64 $(TRIAL_IMAGE).png
+
+# Where each unit's registers stand on the final layout, and the cell area over a grid of tiles
+unit-regions: $(BUILD_DIR)/final.odb
+	$(PYTHON_EXE) flow/unit_regions.py --def $(BUILD_DIR)/final.def --tiles 4x2 \
+		$(addprefix --lef ,$(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef)) | tee $(BUILD_DIR)/unit_regions.txt
 
 # Draw where a late change's new cells stand: the patch red, tap buffers blue, repair orange,
 # the new flop green
