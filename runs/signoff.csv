@@ -44,6 +44,22 @@ coyote_txs_1ghz_eco,setup_slack_ns,0.008991
 coyote_txs_1ghz_eco,synth_cells,75038
 coyote_txs_1ghz_eco,timed_endpoints,102994
 coyote_txs_1ghz_eco,wire_length_um,946107
+coyote_txs_compact,bench_cycles_per_descriptor,4
+coyote_txs_compact,bench_event_to_eligible_cycles,6
+coyote_txs_compact,cell_area_um2,15099
+coyote_txs_compact,core_area_um2,28289.4
+coyote_txs_compact,die_area_um2,29840.9
+coyote_txs_compact,die_aspect,1.90129
+coyote_txs_compact,excepted_endpoints,148
+coyote_txs_compact,exceptions,13
+coyote_txs_compact,hold_slack_ns,0.011707
+coyote_txs_compact,max_delays_ns,1.25
+coyote_txs_compact,period_ns,1.25
+coyote_txs_compact,power_mw,48.2061
+coyote_txs_compact,setup_slack_ns,0.095549
+coyote_txs_compact,synth_cells,74176
+coyote_txs_compact,timed_endpoints,103129
+coyote_txs_compact,wire_length_um,882856
 coyote_txs_eco,bench_cycles_per_descriptor,4
 coyote_txs_eco,bench_event_to_eligible_cycles,6
 coyote_txs_eco,cell_area_um2,14966.6
