@@ -601,3 +601,79 @@ databases of both grades, was reviewed in the same way before its first run.
        ``txs_config`` in under a second, and each proof fails on its fault
        patch; the sign-off's ``design`` and ``bench`` checks of runs r37 to
        r39
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, a compact derivative of the 800 MHz part laid out
+afresh in an outline 20% smaller, with spare cells, was reviewed by reading
+before its first run. Its four findings are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.4-1
+     - The floorplan check holds the start to 53% with release 1.0's die and
+       core; at 53% the derivative's smallest die is about 35,400 um2, so
+       the 29,844 um2 outline fails it. The plan took the floorplan figure
+       before the scan swap for the start of placement, which the scan flops
+       and taps raise by about 11%.
+     - serious
+     - The 53% and release 1.0's die and core stay with the grades and their
+       late changes. The derivative's floorplan check reads its own targets:
+       its die, aspect and core, and a start bound of 64% derived in the
+       floorplan document. The document gives the floorplan figure, the
+       start after the scan swap and the routed figure, and derives the
+       placement density from the start after the swap.
+     - the derivative's floorplan check (``make GRADE=coyote_txs_compact
+       check-floorplan``: 62.35% against 64%, 67.73% after the swap, run
+       r43), which fails on a die over the area, an aspect out of range and
+       a start over the bound among its fault runs
+       (``make GRADE=coyote_txs_compact check-faults``, run r43); Coyote-TXS compact derivative: floorplan,
+       sections Outline and Placement density and start bound
+   * - 1.4-2
+     - A 2:1 die of 244 x 122 um is within 0.3% of the goal, so outline
+       trials can only shrink, and a larger trial misses the goal; entry to
+       detailed routing at 5% of the period admits -62.5 ps.
+     - serious
+     - The trials are floorplans inside the capped outline: aspect 2.0 and
+       1.9 and the placement density. A trial goes to detailed routing only
+       with no overflow and setup no worse than -20 ps after global routing.
+       The reserve outline is about 31,700 um2, with the goal listed as a
+       miss.
+     - the trial records of run r42: trials A, B and C at global routing,
+       each with overflow (none), gcell edges over capacity (2,574, 2,508,
+       195), congestion map and worst slack by path class (+49.8, +46.9,
+       +59.6 ps); the reserve outline was not needed
+   * - 1.4-3
+     - A spare flop with its clock tied is an unclocked register and fails
+       ``constrained``; one taken onto a ``clk`` leaf has no leaf at global
+       placement, where CI's early run reads the database; spares made after
+       the stitching sit outside every chain.
+     - serious
+     - The groups are made right after global placement, ahead of the
+       stitching. Each spare flop has its clock on ``clk``, its D tied low
+       and its scan enable on ``scan_en``, and is stitched into the nearest
+       ``clk`` chain behind its nearest flop. Gates are dont-touch, flops
+       not.
+     - the ``constrained`` check of the whole sign-off (run r43) and of CI's
+       early run on the placed DEF; the floorplan check's items on spare
+       flops in the chains (6, 7, 5, 4, 9, 8 and 6 in chains 0 to 6, fails
+       on a flop taken out of its chain); the scan shift simulation of the
+       final netlist, 8 of 8 chains (run r43)
+   * - 1.4-4
+     - The bar is release 1.3's 5.65 mW of standard-cell power, measured
+       without spares. About 150 groups with a clocked flop each at about
+       1 uW would cost about 0.15 mW.
+     - serious
+     - Spare flops go into 45 groups only, one point in three, within the
+       40 to 60 asked; the rest of the 1% is gates with tied inputs. The
+       bar stays.
+     - the power figures of the whole sign-off, run r43, beside release
+       1.3's (see its record)

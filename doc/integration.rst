@@ -12,7 +12,9 @@ release 1.1's 800 MHz grade, unchanged, and a 1 GHz grade in the same outline
 with the same pins (section 1 GHz grade). The figures below are the 800 MHz
 grade's and come from run r10, the whole sign-off of release 1.1's routed
 layout, unless a table names another run. Each table names the run that made its figures, and is updated when a
-later run replaces them.
+later run replaces them. Release 1.3 added a late change to both grades
+(section Release 1.3), and release 1.4 a compact derivative of the 800 MHz
+part in a smaller outline (section Release 1.4: compact derivative).
 
 Release 1.1
 -----------
@@ -549,6 +551,233 @@ liberty-compare`` printed it against the grade's own views (release 1.1's at
 The clock slew at 800 MHz rose on the leaf that took the new flop, whose
 wires were routed again; it stays well inside its limit. Your tree's balance
 at the block's clock pin is unchanged within a picosecond.
+
+Release 1.4: compact derivative
+-------------------------------
+
+Release 1.4 adds ``coyote_txs_compact``, a derivative of the 800 MHz part for
+a chip that gives each instance a smaller slot. It is the same cell,
+``coyote_txs``, with the same ports, clocks, modes, port budgets and SRAMs,
+laid out afresh in a smaller outline. Its views are built into
+``build/coyote_txs_compact/views`` under the grades' file names; take all of
+them together, and none from another level. The figures below come from run
+r43, the whole sign-off of the derivative's routed layout.
+
+Function. It is release 1.3's: the changed copy of the RTL, with bit 5 of
+``ERROR`` for a dropped doorbell (section Release 1.3). Software written for
+release 1.3 runs unchanged; software written for release 1.1 or 1.2 sees one
+more sticky error bit.
+
+Outline. The die is 238.194 x 125.280 um (29,841 um2, width over height
+1.901), against 270.918 x 137.700 um for releases 1.1 to 1.3. The core sits
+2.16 um inside every edge. The eight SRAMs stand flush with the south core
+edge in the grades' order, with channels of 25.02 um. Coyote-TXS compact
+derivative: floorplan gives the derivation.
+
+Pins. Every pin keeps its name, direction, edge, layer pair and order from
+release 1.1; only the spacing along each edge is new. ``make
+GRADE=coyote_txs_compact views`` compares the abstract's pins with release
+1.0's, which release 1.1 kept, by name, direction, layer, edge and order, and
+its size and origin with the outline, and fails on any difference. The views'
+``coyote_txs_pins.txt`` lists every pin's position.
+
+.. list-table:: Pin positions of the compact derivative, from the die origin (run r43's views)
+   :header-rows: 1
+   :widths: 10 12 48 30
+
+   * - Edge
+     - Layers
+     - Pins, in order, with their positions
+     - Spacing (releases 1.1 to 1.3)
+   * - west
+     - M4, M6
+     - ``clk`` at y 45.71, ``rst_n`` 46.80, ``db_clk`` 47.96, ``db_rst_n``
+       49.04, ``db_valid`` 50.17, ``db_ready`` 51.28, ``db_data[0]`` to
+       ``db_data[63]`` from 52.38 to 122.58 um
+     - 1.114 um (1.291 um)
+   * - south
+     - M5, M7
+     - ``evt_valid`` at x 2.46, ``evt_ready`` 3.09, ``evt_credit`` 3.66,
+       ``evt_data[0]`` to ``evt_data[127]`` from 4.24 to 80.60,
+       ``desc_valid`` 81.23, ``desc_ready`` 81.80, ``desc_data[0]`` to
+       ``desc_data[255]`` from 82.45 to 235.74 um
+     - 0.601 um (0.685 um)
+   * - north
+     - M5, M7
+     - ``scan_en`` at x 92.08, ``scan_in[0..7]`` from 94.10 to 108.11,
+       ``scan_out[0..7]`` from 110.10 to 124.09, ``elig_valid`` 126.10,
+       ``elig_class[0..1]`` 128.08 to 130.13, ``elig_qp[0..7]`` 132.11 to
+       146.13 um
+     - 2.000 um (2.000 um)
+   * - east
+     -
+     - none
+     -
+
+Supply. The power pins are the block's M9 straps, 21 per rail at a 10.8 um
+pitch (the grades have 24), and your Pad-layer straps feed them at their
+crossings as for the grades (section Power). The drop analysis assumed your
+straps at the grades' alignment, 54 um apart, which on this die gives two
+VDD and two VSS crossings per strap; other alignments were not analysed on
+this outline.
+
+Scan. Eight chains, seven on ``clk`` and one on ``db_clk``, as before, with
+new lengths. Each ``clk`` chain also holds spare flops (section Spare cells
+below), which shift like any other flop and capture 0. A chain of odd length
+gives the complement of its last flop at ``scan_out``.
+
+.. list-table:: Scan chains of the compact derivative, from the floorplan check and the scan shift simulation (run r43)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Chain
+     - Clock
+     - Length
+     - Of which spare flops
+     - ``scan_out`` gives
+   * - 0
+     - ``clk``
+     - 2,774
+     - 6
+     - the last flop
+   * - 1
+     - ``clk``
+     - 2,775
+     - 7
+     - its complement
+   * - 2
+     - ``clk``
+     - 2,775
+     - 5
+     - its complement
+   * - 3
+     - ``clk``
+     - 2,774
+     - 4
+     - the last flop
+   * - 4
+     - ``clk``
+     - 2,775
+     - 9
+     - its complement
+   * - 5
+     - ``clk``
+     - 2,775
+     - 8
+     - its complement
+   * - 6
+     - ``clk``
+     - 2,775
+     - 6
+     - its complement
+   * - 7
+     - ``db_clk``
+     - 218
+     - 0
+     - the last flop
+
+Spare cells. 136 spare groups of nine gates with their own tie cells, and 45
+spare scan flops, stand over the core, so that a later fix can be made in
+metal alone (Coyote-TXS specification, section Spare cells). They change
+nothing at the pins.
+
+Port timing. The Liberty views are new. ``make GRADE=coyote_txs_compact
+liberty-compare OLD_VIEWS=build/coyote_txs/views`` printed the largest
+changes against release 1.1's views; at SS in ``func``, in ps, at an input
+transition of 20 ps and a load of 5 fF:
+
+.. list-table:: Setup and max-delay arcs that moved by more than 40 ps, ``func`` at SS, compact against release 1.1
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Port
+     - Arc
+     - Release 1.1
+     - Compact
+   * - ``desc_ready``
+     - setup
+     - 177.0
+     - 58.3
+   * - ``evt_credit``
+     - max delay
+     - 651.6
+     - 567.7
+   * - ``evt_ready``
+     - max delay
+     - 570.8
+     - 514.6
+   * - ``db_ready``
+     - max delay
+     - 227.6
+     - 276.6
+   * - ``db_valid``
+     - setup
+     - 208.3
+     - 251.5
+   * - ``evt_valid``
+     - setup
+     - 103.6
+     - 146.9
+   * - ``elig_valid``
+     - max delay
+     - 443.8
+     - 485.2
+   * - ``desc_data``
+     - max delay
+     - 631.3
+     - 672.0
+
+The largest change in each view is ``desc_ready``'s setup: -118.7 ps at SS,
+-79.2 at TT and -57.0 at FF. Every port path meets its budget in the
+block's sign-off (run r43: output setup +219.9 ps at SS), but your timing of
+the paths to and from the block must be run again with these views.
+
+.. list-table:: Clock and power figures of the compact derivative beside release 1.3 at 800 MHz
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Compact (r43)
+     - 800 MHz change (r38)
+   * - ``clk`` mean insertion delay at SS
+     - 325.9 ps
+     - 324.4 ps
+   * - port skew at SS (limit 62.5 ps)
+     - 33.6 ps
+     - 24.6 ps
+   * - largest clock slew at TT (limit 60 ps)
+     - 24.8 ps
+     - 32.1 ps
+   * - power on the workload at TT (estimate)
+     - 48.21 mW
+     - 48.31 mW
+   * - of which the standard cells
+     - 5.69 mW
+     - 5.65 mW
+   * - static drop, ``VDD`` and ``VSS`` (limit 3%)
+     - 1.58%, 0.90%
+     - 1.45%, 0.85%
+
+What the chip must change:
+
+- The slot and the floorplan: the new outline, and the block's south edge
+  still facing the transmit engine's north edge, its west edge toward the
+  host interface and the clock sources.
+- The wires to the block: the same pins in the same order on the same
+  edges, at the new positions above; the south-edge bus pitch falls from
+  0.685 to 0.601 um, and the west edge's from 1.291 to 1.114 um.
+- The Pad-layer straps over the block: 21 M9 straps per rail to cross
+  instead of 24; keep the straps 54 um apart at the grades' alignment, which
+  the drop figure assumes.
+- The scan: the new chain lengths and ``scan_out`` polarities above, in your
+  test patterns.
+- Timing: the new Liberty views, netlist and SPEF, and the port arcs above.
+- Software: bit 5 of ``ERROR`` if the chip's software was written for
+  release 1.1 or 1.2.
+
+The clocks, modes, port budgets, resets, SRAM views, reset sequence and the
+rules for the neighbours are unchanged, and the sections below hold for the
+derivative too, with this section's figures in place of the grades'.
 
 Pins
 ----

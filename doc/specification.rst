@@ -1043,6 +1043,84 @@ commit 6dc3d7e, beside the grades' own (runs r10 and r28).
 The 1 GHz grade's binding path, ``rst_n`` into an array group gate's enable,
 lost 1.1 ps. The patch adds no load to it; the router moved wires beside it.
 
+Release 1.4: compact derivative
+-------------------------------
+
+Release 1.4 adds ``coyote_txs_compact``, a derivative of the 800 MHz part
+laid out afresh from the changed copy of the RTL (release 1.3's function, with
+``ERROR`` bit 5) in an outline of 238.194 x 125.280 um, 29,841 um2, 20% below
+release 1.1's. Its clocks, modes, port budgets, uncertainty, derates, SRAMs,
+supply feed, scan chains, clock gates and hold repair are the 800 MHz
+grade's, and every pin keeps its name, edge, layer pair and order from
+release 1.1. The outline, macro row, channels, placement density, start
+bound, pin spacing, power grid and spare groups are derived in Coyote-TXS
+compact derivative: floorplan. The grades and their late changes keep their
+own outline and settings, and rebuild byte for byte.
+
+The derivative's settings are its own: ``flow/coyote_txs_compact/`` holds
+the layout settings, the floorplan trials and the floorplan check's targets,
+and ``signoff/coyote_txs_compact.toml`` the sign-off configuration, whose
+``[frozen]`` table holds the ports and the pin order to release 1.1's final
+layout. The spare cells and the trial stop are steps that only a level with
+spare settings or a trial runs.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare cells, so that a later change of function can
+be made in metal alone, on the same base layers.
+
+- A group is two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one
+  ``AOI22x1``, one ``OAI22x1`` and one ``BUFx2`` cell, all LVT, with one tie-low
+  and one tie-high cell of its own. The inputs of the NAND2 and AOI22 cells
+  are tied high and the others low, so each output rests at a known level
+  and a fix finds both constants in the group.
+- 136 groups stand on a grid of 20 by 10 points over the core, the points
+  inside an SRAM or its halo left out, so every placed cell is within 20 um
+  of a group (11.81 um at most in run r43).
+- 45 groups, one point in three along a slanted lattice, also hold one scan
+  flop, ``SDFHx1``, the type that the scan swap uses. Its clock is on
+  ``clk``, so the tree builder takes it as an ordinary sink and the timer
+  sees no unclocked register; its D is tied low and its scan enable is on
+  ``scan_en``. The stitching puts it into the nearest ``clk`` chain, right
+  after the nearest flop, so full scan holds and a change that uses it needs
+  no new chain wiring. A spare flop shifts like any other in ``shift`` and
+  captures 0 in ``func``.
+- The groups are made right after the first global placement, ahead of the
+  scan stitching, and fixed. The gates and ties are dont-touch, so no repair
+  resizes, removes or reuses them; the flops are not, since a dont-touch
+  flop would stop the tree builder.
+- The floorplan check counts the groups and their cells, the spare area
+  (0.8% to 1.5% of the standard cells), the farthest cell from a group, the
+  spare flops and their spread, and the spare flops in each ``clk`` chain;
+  each item fails on a planted fault (``make GRADE=coyote_txs_compact
+  check-faults``).
+
+A metal-only fix with the spares goes as follows. No such fix has been made
+on the derivative; this is the procedure that the spares are laid out for.
+
+1. Write the change as a netlist patch (as release 1.3's patch finder does)
+   and map each new gate onto a spare gate of a group within reach of the
+   nets it joins: a NAND2 or NOR2 for a two-input term, an AOI22 or OAI22
+   for an and-or term, an inverter, or the buffer for a long tap. Inverting
+   forms come from the NAND, NOR and inverters of the same group.
+2. Disconnect each used input from its tie and connect it to the patch's
+   net; connect the output to its loads. Only wires and vias change; no cell
+   is added, moved or resized, and the tie cells stay, driving the inputs
+   left unused.
+3. A new register takes a spare flop: its D leaves the tie-low for the new
+   logic, and its Q drives the loads. Its clock, scan enable and place in
+   its chain are already wired, so the chains' order and length stay. The
+   flop has no reset of its own; a register that must reset takes the reset
+   through a spare gate on its D.
+4. Route only the changed nets, extract, and sign off the change as a late
+   change is signed off: equivalence against the changed RTL, timing at
+   every corner, scan shift through the chain that holds the spare flop.
+
+The number of spare gates within reach bounds a fix: a group has nine gates,
+and in open rows about nine groups stand within 20 um of a cell (a circle of
+20 um over a grid pitch of 11.69 by 12.10 um), fewer beside the SRAMs.
+
 Verification
 ------------
 

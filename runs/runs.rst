@@ -8,7 +8,8 @@ are the sign-off's. Area is the standard-cell area without the SRAMs. Runs r01
 to r13 are of the 800 MHz grade and runs r14 to r32 of the 1 GHz grade, at
 its 1.0 ns period, unless the stage names another. Runs r33 on are release
 1.3's late changes, ``coyote_txs_eco`` (800 MHz) and ``coyote_txs_1ghz_eco``
-(1 GHz), as each row names.
+(1 GHz), as each row names, and runs r42 on release 1.4's compact derivative,
+``coyote_txs_compact``.
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +386,33 @@ its 1.0 ns period, unless the stage names another. Runs r33 on are release
    * - r41
      - 9744ff9
      - CI, 20 of 20 in 559 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r42
+     - 0192156
+     - compact derivative, floorplan trials A, B and C at global routing
+     - +49.8, +46.9, +59.6 ps (flow)
+     - 0
+     - +10.1, +10.1, +10.0 ps at FF (flow)
+     - none
+     - 
+     - 
+   * - r43
+     - 0192156, 7aba0e6
+     - compact derivative, whole sign-off, SIGNOFF PASS, recorded
+     - +95.5 ps
+     - 0
+     - +11.71 ps at FF
+     - 0
+     - 0
+     - 15,099 um2
+   * - r44
+     - 9dd82c4
+     - CI, 24 of 24 in 585 s
      - 
      - 
      - 
