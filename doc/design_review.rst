@@ -676,4 +676,7 @@ before its first run. Its four findings are serious.
        40 to 60 asked; the rest of the 1% is gates with tied inputs. The
        bar stays.
      - the power figures of the whole sign-off, run r43, beside release
-       1.3's (see its record)
+       1.3's: total 48.21 mW against 48.31 mW, met; standard cells
+       5.688 mW against 5.65 mW, missed by 0.038 mW, since with their share
+       of the ungated clock tree the 45 spare flops cost about twice the
+       1 uW a flop priced here (run r43's record)

@@ -35,4 +35,7 @@ Result: 24 passed, 0 failed, in 585 s (590 s with the package install).
      - 49 s, then 23 s and 257 s; 284 s
 
 The derivative's four steps ran beside the others and added no time to the
-run, which the function step bounds.
+run, which the function step bounds. The clone stood in a folder of its own
+outside the project's usual place, with no locked limits beside it, so the
+lock checks of the function and design steps compared nothing and printed
+N/A; every other check ran.

@@ -419,3 +419,21 @@ its 1.0 ns period, unless the stage names another. Runs r33 on are release
      - 
      - 
      - 
+   * - r45
+     - 68e7705
+     - release sign-off of the compact derivative, 8 of 8 steps
+     - +95.5 ps
+     - 0
+     - +11.71 ps at FF
+     - 0
+     - 0
+     - 15,099 um2
+   * - r46
+     - 68e7705
+     - CI, 24 of 24 in 531 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

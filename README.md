@@ -9,7 +9,8 @@ The block `coyote_txs` is closed flat on ASAP7 with eight `fakeram_256x64`
 SRAMs in two speed grades: release 1.1's grade at 800 MHz, and since release
 1.2 a grade at 1 GHz in the same outline with the same pins. Release 1.3 adds
 a dropped-doorbell flag to both grades by a late change (ECO) on their routed
-databases.
+databases, and release 1.4 a compact derivative of the 800 MHz part, 20%
+smaller, with spare cells.
 
 ![Routed layout of coyote_txs](doc/images/layout.png)
 
@@ -26,6 +27,112 @@ the standard cells' power. Release 1.1's RTL is frozen at commit 941da05.
 Release 1.0's RTL was frozen at commit fc0514a, and its netlist fixed the
 outline at a die of 270.918 x 137.700 um (37,305 um2, 1.97:1) at 53% starting
 utilization.
+
+## Release 1.4: the compact derivative
+
+![Routed layout of coyote_txs_compact](doc/images/layout_compact.png)
+
+Routed layout of the compact derivative, run r43 (layout of commit 0192156),
+supply wires hidden: 238.194 x 125.280 um, the eight SRAMs along the south
+edge in the grades' order.
+
+Release 1.4 adds `coyote_txs_compact`, a derivative of the 800 MHz part for a
+chip that gives each instance a smaller slot: 29,841 um2, 20% below release
+1.1's 37,305 um2, at a width over height of 1.901. It is laid out afresh from
+the changed copy of the RTL, so it carries release 1.3's function (`ERROR`
+bit 5), with the 800 MHz grade's clocks, modes, port budgets, uncertainty,
+derates, SRAMs, supply feed, scan chains, clock gates and hold repair, every
+pin on release 1.1's edge in release 1.1's order, and 136 spare groups with
+45 spare scan flops for later metal-only fixes. Its settings are its own
+(`flow/coyote_txs_compact/`, `signoff/coyote_txs_compact.toml`), so the
+grades and their late changes rebuild byte for byte. The
+[floorplan document](doc/floorplan_compact.rst) derives the outline, row,
+channels, density, start bound, pins, grid and spares, and records the three
+floorplan trials; the [specification](doc/specification.rst) (section
+Release 1.4: compact derivative) describes the spares and a metal-only fix
+with them, and the [integration notes](doc/integration.rst) what the chip
+must change.
+
+The derivative is signed off at the release bars: on a fresh clone of commit
+68e7705, `make signoff SIGNOFF_GRADES=coyote_txs_compact SIGNOFF_FLAGS=--release`
+rebuilt release 1.1's layout byte for byte as the pin reference and the
+derivative to run r43's final DEF byte for byte (MD5 5e774732...), ended in
+SIGNOFF PASS with every recorded figure equal to `runs/signoff.csv`, and
+passed the project's own checks on the same build: 8 of 8 steps in 38
+minutes (run r45). Nothing stands in the pending list. One target is missed:
+the standard cells' power, 5.688 mW against release 1.3's 5.65 mW (open
+item 1); the locked limits hold no power goal. CI passed 24 of 24 steps on
+fresh clones with `HOME` unset in 585 s (run r44, commit 9dd82c4) and in
+531 s on the release commit (run r46).
+
+| Target | Specification | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at the release bars under the locked limits | SIGNOFF PASS with `--release`, 30 checks, record 18 of 18 | r45, 68e7705; r43 | closed |
+| Die area, aspect | at most 29,844 um2; width over height 1.9 to 2.1 | 29,840.9 um2; 1.901 (238.194 x 125.280 um) | r43, 0192156 | met |
+| Floorplan trials | inside the capped outline, to detailed routing only with no overflow and setup no worse than -20 ps after global routing | A, B, C: no overflow; +49.8, +46.9, +59.6 ps; 2,574, 2,508 and 195 gcell edges over capacity; C taken on | r42, 0192156 | met |
+| Setup at SS with 5% OCV, `func` and `shift` | no negative slack | +95.5 ps, +973.2 ps | r43, 0192156 | met |
+| Hold at FF | no negative slack, repaired to 12 ps | +11.7 ps (11.707 ps; the flow reads +12.1 ps) | r43, 0192156 | met |
+| Power on the workload at TT, total | at most 48.31 mW (release 1.3, r38) | 48.21 mW, of which the SRAMs 42.52 (estimate) | r43, 0192156 | met |
+| Power on the workload at TT, standard cells | at most 5.65 mW (release 1.3, r38) | 5.688 mW, 0.038 mW over | r43, 0192156 | **missed** (open item 1) |
+| Static drop, 3 mW for each SRAM | at most 3% per rail | 1.58% (11.1 mV) on VDD, 0.90% on VSS | r43, 0192156 | met, estimate |
+| SLVT share | at most 28% of cells | 2.0% (1,831 of 91,401 cells) | r43 own checks | met |
+| Clock slew at TT | at most 60 ps | 24.8 ps; port skew 33.6 ps | r43, 0192156 | met |
+| Start utilization | reported against the start bound of the floorplan document | 62.35% at the floorplan (bound 64%, grades 53%), 67.73% after the scan swap, 60.9% of the free area; routed 74% | r43, 0192156 | reported |
+| Spare cells | about 1% of the standard-cell area, every cell within 20 um of a group, 40 to 60 spare flops in the chains | 137.4 um2, 0.91% of 15,099 um2; farthest cell 11.63 um; 45 flops, 4 to 9 in each `clk` chain | r43 own checks | met |
+| Pins | names, edges and order equal to release 1.1's | 487 signal pins with release 1.0's (and 1.1's) names, directions, layers, edges and order; abstract's size and origin on the outline | r43 own checks; sign-off `frozen` | met |
+| Latency, throughput | at most 6 cycles, 4.0 cycles per descriptor | 6, 4.00 | r43, 0192156 | met in RTL simulation |
+| Own checks | floorplan and scan check, no 256x128 SRAM, scan shift, four-state reset, views read back | 21 of 21 items; none in 36 netlists; 8 of 8 chains; no unknown output; 8 views and 18 files read back | r43 own checks | met |
+| Releases 1.1 to 1.3 | rebuilt byte for byte | final DEFs b3df0475..., 89c0c935..., eb0f095a..., 72bc6e56... | r43 (session of 0192156 and 7aba0e6) | met |
+| CI | passes on a fresh clone with `HOME` unset, about 20 minutes | 24 of 24 steps in 585 s; 531 s on the release commit | r44, 9dd82c4; r46, 68e7705 | met |
+
+Open items of release 1.4:
+
+1. The standard cells' power, 5.688 mW, is 0.038 mW (0.7%) over release
+   1.3's 5.65 mW; the total, 48.21 mW, is under its 48.31 mW. The logic and
+   repair cost 0.16 mW less than release 1.1's on the shorter wires, and the
+   clock tree 0.18 mW more. The tree builder puts flops and gates in separate
+   leaves, so the 45 spare flops, spread on their lattice where the ungated
+   `clk` net has few other flops, have 13 leaf buffers of their own, and the
+   ungated net has 27 leaves of one to four flops against release 1.1's 5;
+   with the flops' own 0.045 mW the spares cost about twice the 1 uW a flop
+   that the plan assumed (run r43's record). What to try next: stand the
+   spare flops where the ungated `clk` net already has flops, or behind a
+   gate open only in `shift`, and hold each array field's flops together in
+   placement, judging each by `make power-split` at the clock tree.
+2. The supply feed keeps the grades' alignment of the chip's Pad-layer
+   straps; the other seven alignments that the grades were analysed at were
+   not tried on this outline (drop 1.58% at this one).
+3. The trials varied the aspect and the placement density; the channel width
+   follows from the row and the core and was not varied, and no density
+   between 0.64 and 0.70 was tried.
+4. No metal-only fix has been made with the spares; the specification gives
+   the procedure, not a run of it.
+5. Hold at FF reads +11.7 ps in the sign-off, where the flow repairs to
+   12 ps and reads +12.1 ps.
+6. CI run r44 ran in a clone with no locked limits beside it, so its lock
+   checks printed N/A; runs r45 and r46 compared them and passed.
+7. A lock check of an older release's commit now also wants the
+   derivative's limits and the locked bench and model patches: at 25c91d5
+   (release 1.3) it fails only on `signoff/coyote_txs_compact.limits.toml`;
+   at e9af1d6 (release 1.2) on that file, `eco/model.patch`, `eco/tb.patch`
+   and both late changes' limits; at f03b23d (release 1.1) also on the 1 GHz
+   grade's limits. Copying the lock's files into such a checkout lets its
+   lock check pass.
+8. Carried from the grades: the SRAMs' typical-only view (power, drop and
+   paths through the SRAMs are estimates), one extraction for rcmax and
+   rcmin, and the power-up reset of 4 `db_clk` cycles with no margin, for
+   which the integration notes ask 8.
+
+`make GRADE=coyote_txs_compact` builds the derivative to GDS,
+`make GRADE=coyote_txs_compact views` its views with the pin-order compare,
+`make GRADE=coyote_txs_compact check-floorplan` and `check-faults` its
+floorplan check and fault runs, and `make GRADE=coyote_txs_compact
+FLOOR_TRIAL=c route` a floorplan trial to global routing. `make signoff
+SIGNOFF_GRADES=coyote_txs_compact` rebuilds and signs off that level alone
+with its own checks (building release 1.1's layout first, whose ports and pin
+order the sign-off holds it to); `make signoff` with no level takes all five
+levels, the two grades and the derivative and then the two late changes,
+one after the other.
 
 ## Release 1.3: the dropped-doorbell flag, a late change on both grades
 
@@ -270,6 +377,26 @@ Open items:
 
 ## Releases
 
+Release 1.4 is commit 68e7705. It adds the compact derivative
+`coyote_txs_compact` (section
+[Release 1.4](#release-14-the-compact-derivative)) and leaves both grades and
+both late changes as releases 1.1 to 1.3 built them (final DEFs rebuilt byte
+for byte in run r43). What changed besides the level's own files:
+
+- The placement stage makes spare groups where a level sets a spare grid,
+  and the scan stitching puts each spare flop behind its nearest flop.
+- The floorplan check reads a level's own targets (outline, aspect, start
+  bound, spare groups, area, reach and flops) where the level has them, with
+  fault runs for each.
+- The views compare a derivative's pins with release 1.0's by edge and order
+  on its own outline; the supply feed script takes another die height.
+- Floorplan trials stop after global routing in folders of their own, with
+  congestion maps, pictures and `make unit-regions`.
+- CI adds the derivative's flow through placement, its floorplan check and
+  faults, and its early run (24 steps); `make signoff` takes all five levels.
+
+The commits after 68e7705 change only documents and run records.
+
 Release 1.3 is commit 25c91d5. It adds the late-change levels
 `coyote_txs_eco` and `coyote_txs_1ghz_eco` (section
 [Release 1.3](#release-13-the-dropped-doorbell-flag-a-late-change-on-both-grades)) and
@@ -363,45 +490,54 @@ at 800 MHz), the equivalence proof of the placed netlist against the RTL at
 800 MHz, an early sign-off run on the placed DEF, and for each late change
 the proof of the base netlist with its patch against the changed RTL's
 netlist, that proof's fault run, and an early sign-off run on the changed
-netlist. Each step logs into `build/ci`, and the run ends with a line `N
-passed, N failed` over 20 steps. The last CI run, on a fresh clone of commit
-0da14cd with `HOME` unset, passed 20 of 20 steps in 658 s (run r40); the
-function step, with the mutant check, was the longest, and its bench ran
-19.8 s of simulation.
+netlist. For the compact derivative it runs the flow through placement, then
+its floorplan check with its fault runs, and its early sign-off run on the
+placed DEF. Each step logs into `build/ci`, and the run ends with a line `N
+passed, N failed` over 24 steps. The last CI run, on a fresh clone of commit
+68e7705 with `HOME` unset, passed 24 of 24 steps in 531 s (run r46); the
+function step, with the mutant check, was the longest.
 
 `make` builds the 800 MHz grade's layout to GDS, `make
 GRADE=coyote_txs_1ghz` the 1 GHz grade's, and `make GRADE=coyote_txs_eco` or
-`GRADE=coyote_txs_1ghz_eco` a late change. `make signoff` rebuilds both grades
+`GRADE=coyote_txs_1ghz_eco` a late change, and `make GRADE=coyote_txs_compact`
+the compact derivative. `make signoff` rebuilds both grades and the derivative
 and then both late changes, one after the other, and for each runs the whole
 sign-off (with `SIGNOFF_FLAGS=--record` it rewrites `runs/signoff.csv`, with
 `--release` it applies the release bars), builds and reads back the views,
-compares the abstract with release 1.0's, and runs the project's own checks
+compares the abstract with release 1.0's (for the derivative, its pins by
+edge and order on its own outline), and runs the project's own checks
 (floorplan check on the final DEF, netlist search, scan shift and four-state
 reset simulations of the final netlist, and their fault runs; for a late
-change also the patch proof and its fault run). Outside CI,
+change also the patch proof and its fault run). `SIGNOFF_GRADES` takes one
+level or a list of them, such as `make signoff SIGNOFF_GRADES=coyote_txs_compact`.
+Outside CI,
 `make bench` runs the testbench in the simulator, `make bench-faults` the
 bench's directed runs on their planted RTL faults (also in CI), `make model`
 the protocol models, `make
 mutant-proofs` the proofs of the surviving mutants, `make release-proofs` the
 proofs of the changed units against release 1.0, `make change-proofs` the
-proofs of release 1.3's changed units against the frozen ones, and `make power-split` the
-split of the last sign-off run's power by unit and group.
+proofs of release 1.3's changed units against the frozen ones, `make power-split` the
+split of the last sign-off run's power by unit and group, and `make
+unit-regions` where each unit's registers stand on the final layout.
 
 ## Hand-off views
 
 `make views` writes the views from the final database into
 `build/coyote_txs/views`, and `make GRADE=coyote_txs_1ghz views` the 1 GHz
-grade's into `build/coyote_txs_1ghz/views` under the same file names: the GDS with the SRAMs as empty cells, the LEF
+grade's into `build/coyote_txs_1ghz/views`, and each other level's into its
+own build folder, under the same file names: the GDS with the SRAMs as empty cells, the LEF
 abstract, Liberty views of the `func` mode at SS, TT and FF and of the `shift`
 mode at SS and FF, the netlist without physical cells, the SPEF for the
 maximum and minimum RC corners, the SDC of each mode as signed off and as the
 timer resolved it on the layout at SS and FF, and the pin order. It then reads
 the abstract, each Liberty view and the netlist back into the timer, prints
 their pins, arcs and worst slacks, fails on any view that it can't read, and
-fails when the abstract's size, origin or pins differ from release 1.0's.
+fails when the abstract's size, origin or pins differ from release 1.0's; for
+the compact derivative, when a pin's name, direction, layer, edge or order
+differs, or the abstract's size and origin differ from its own outline.
 `make view-faults` shows these checks failing on broken views. The
 [integration notes](doc/integration.rst) say what each view is for and what
-changed for the chip in releases 1.1 and 1.2.
+changed for the chip in each release.
 
 ## What the project needs
 
@@ -418,5 +554,6 @@ changed for the chip in releases 1.1 and 1.2.
 - [Specification](doc/specification.rst), with the pipeline, clock gating,
   floorplan, power grid and clocking
 - [Interface](doc/interface.rst), every port, format and register
+- [Floorplan of the compact derivative](doc/floorplan_compact.rst)
 - [Design review](doc/design_review.rst)
 - [Integration notes](doc/integration.rst)
