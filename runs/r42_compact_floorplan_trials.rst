@@ -5,7 +5,7 @@ r42 Floorplan trials of the compact derivative at global routing
 ``b`` and ``c``, at commit 0192156, 4 threads each, three side by side. A
 trial adds the settings of ``flow/coyote_txs_compact/trials/NAME.tcl`` to the
 level's, builds in ``build/coyote_txs_compact_trial_NAME`` and stops after
-global routing and its repair. Each trial was built twice, in two sessions,
+global routing and its repair. Each trial was built twice, from two empty build folders,
 with the same figures. The maps and pictures are ``make
 GRADE=coyote_txs_compact FLOOR_TRIAL=NAME congestion-map``, and the placement
 figures ``flow/unit_regions.py`` on each trial's global-route DEF.

@@ -10,7 +10,7 @@ landed in commit 9dd82c4. The project's own checks ran on the same build.
 Rebuilds of the earlier releases
 --------------------------------
 
-In the same session, from the empty build folder and beside the derivative,
+From the same empty build folder and beside the derivative,
 ``make GRADE=coyote_txs_eco final`` and ``make GRADE=coyote_txs_1ghz_eco
 final`` rebuilt both grades and both late changes. The scan script, which
 the derivative changed (spare flops stitched behind their nearest flop), is

@@ -82,7 +82,7 @@ fresh clones with `HOME` unset in 585 s (run r44, commit 9dd82c4) and in
 | Pins | names, edges and order equal to release 1.1's | 487 signal pins with release 1.0's (and 1.1's) names, directions, layers, edges and order; abstract's size and origin on the outline | r43 own checks; sign-off `frozen` | met |
 | Latency, throughput | at most 6 cycles, 4.0 cycles per descriptor | 6, 4.00 | r43, 0192156 | met in RTL simulation |
 | Own checks | floorplan and scan check, no 256x128 SRAM, scan shift, four-state reset, views read back | 21 of 21 items; none in 36 netlists; 8 of 8 chains; no unknown output; 8 views and 18 files read back | r43 own checks | met |
-| Releases 1.1 to 1.3 | rebuilt byte for byte | final DEFs b3df0475..., 89c0c935..., eb0f095a..., 72bc6e56... | r43 (session of 0192156 and 7aba0e6) | met |
+| Releases 1.1 to 1.3 | rebuilt byte for byte | final DEFs b3df0475..., 89c0c935..., eb0f095a..., 72bc6e56... | r43, 0192156; r45 (release 1.1 again) | met |
 | CI | passes on a fresh clone with `HOME` unset, about 20 minutes | 24 of 24 steps in 585 s; 531 s on the release commit | r44, 9dd82c4; r46, 68e7705 | met |
 
 Open items of release 1.4:
