@@ -181,8 +181,13 @@ the trees of both final DEFs:
   110 um apart (for example ``group[11].qp[14]``'s tail, x 96 to 207 um), so
   the branch is split. These branches toggle only when their gate is open.
 
-Design review finding 1.4-4 priced a spare flop at about 1 uW; with its share
-of the ungated tree the 45 flops cost about twice that. What to try next: put
+From the sign-off's power of each instance: the 13 leaf buffers that drive
+spare flops alone take 0.050 mW (about 3.9 uW each, toggling every cycle),
+the 18 leaves that drive spare flops beside others 0.098 mW, the 45 spare
+flops 0.045 mW and the 136 groups' gates and ties 0.001 mW. Without the 13
+spare-only leaves the standard cells would read about 5.64 mW. Design review
+finding 1.4-4 priced a spare flop at about 1 uW; with its share of the
+ungated tree the 45 flops cost about twice that. What to try next: put
 each spare flop where the ungated ``clk`` net already has flops, or behind a
 clock gate that is open only in ``shift`` (a later fix that uses the flop
 moves its clock pin to a ``clk`` leaf in metal), and hold each array field's

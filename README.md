@@ -93,9 +93,11 @@ Open items of release 1.4:
    clock tree 0.18 mW more. The tree builder puts flops and gates in separate
    leaves, so the 45 spare flops, spread on their lattice where the ungated
    `clk` net has few other flops, have 13 leaf buffers of their own, and the
-   ungated net has 27 leaves of one to four flops against release 1.1's 5;
-   with the flops' own 0.045 mW the spares cost about twice the 1 uW a flop
-   that the plan assumed (run r43's record). What to try next: stand the
+   ungated net has 27 leaves of one to four flops against release 1.1's 5.
+   The 13 spare-only leaves take 0.050 mW and the spare flops 0.045 mW, so
+   the spares cost about twice the 1 uW a flop that the plan assumed;
+   without those leaves the standard cells would read about 5.64 mW (run
+   r43's record). What to try next: stand the
    spare flops where the ungated `clk` net already has flops, or behind a
    gate open only in `shift`, and hold each array field's flops together in
    placement, judging each by `make power-split` at the clock tree.
