@@ -53,14 +53,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=reads_beside_builds",
       "+test=core_reset +then=idle_latency",
       "+test=doorbell_reset +then=doorbell_alone,completion_alone",
-      "+test=backpressure",
+      "+test=backpressure +then=read_behind_builds",
       "+test=ordering +then=credit_merge,doorbell_merge,completion_beside_update",
       "+test=wrap +then=large_sq_wrap",
-      "+test=r2t +then=next_burst_window",
-      "+test=config +then=doorbell_dropped",
+      "+test=r2t +then=next_burst_window,empty_h2c_window",
+      "+test=config +then=doorbell_dropped,error_flag_order",
       "+test=class_weights +then=zero_credit_rate",
       "+test=qp_reuse +then=doorbell_beside_enable",
       "+test=random +seed=7"

@@ -54,7 +54,7 @@ faults=(
   "completion_credit_test_inverted $bench +test=completion_beside_update"
 )
 
-# The late change's own faults, for its changed copy of the RTL
+# Faults of the changed copy of the RTL: the late change's and release 1.5's
 if [ "$rtl_root" != "." ]; then
   faults+=(
     "eco/dropped_flag_from_tail_writes $bench +test=doorbell_dropped"
@@ -63,6 +63,12 @@ if [ "$rtl_root" != "." ]; then
     "eco/dropped_flag_clear_wins $bench +test=doorbell_dropped"
     "eco/dropped_flag_kept_through_core_reset $bench +test=doorbell_dropped"
     "eco/weight_read_carries_dropped_flag $bench +test=doorbell_dropped"
+    "eco/error_flags_one_stage $bench +test=error_flag_order"
+    "eco/split_floor_dropped $bench +test=empty_h2c_window"
+    "eco/full_window_requests $bench +test=empty_h2c_window"
+    "eco/empty_burst_taken $bench +test=empty_h2c_window"
+    "eco/blocked_read_after_build $bench +test=read_behind_builds"
+    "eco/owed_build_ignored $bench +test=reads_beside_builds"
   )
   echo "bench faults: RTL and bench of $design, patches applied in $rtl_root"
 fi
