@@ -284,9 +284,11 @@ fourth cycle with at most two held and grants at least three cycles apart.
      - ``latency``
    * - A saturated event stream, with the plan's rule that an event that has
        waited goes first, takes every slot that a build needs.
-     - Only an uncontended event goes ahead of a build, so builds keep one slot
-       in four cycles. Contended events can take longer than six cycles,
-       which the bound allows.
+     - Only an uncontended event, or a read that found the FIFO full while
+       no build is owed, goes ahead of a build. ACK, R2T and write events
+       three cycles apart bring builds to one in six cycles, closer events
+       leave them one in four, and reads take turns with them. Contended
+       events can take longer than six cycles, which the bound allows.
      - ``workload``, ``class_weights``
    * - A build loses a cycle to an event, and the strict four-cycle grant
        spacing never recovers it.
@@ -680,3 +682,54 @@ before its first run. Its four findings are serious.
        5.688 mW against 5.65 mW, missed by 0.038 mW, since with their share
        of the ungated clock tree the 45 spare flops cost about twice the
        1 uW a flop priced here (run r43's record)
+
+Release 1.5 review
+------------------
+
+The plan of release 1.5, four mends of the function carried to the three
+levels of release 1.3's function by new layouts, was reviewed by reading and
+by simulation on a copy of the changed RTL before the levels' sign-off. Its
+findings are two serious and one minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.5-1
+     - Each of the mends' planted faults passes all twelve bench entries of
+       the changed copy, and the reference model still requests on
+       ``min(remaining, split_min)`` and takes a write that leaves an R2T
+       entry valid with nothing remaining, so no run can catch them.
+     - serious
+     - The model takes the new request and write rules. Runs
+       ``error_flag_order``, ``empty_h2c_window``, ``read_behind_builds``
+       and ``reads_beside_builds`` are chained behind existing entries, and
+       every H2CData descriptor of every run is checked for a data length of
+       at least 1. Each fault is listed in the bench-fault runs.
+     - the four runs; ``make GRADE=coyote_txs_eco bench-faults`` (six
+       faults of release 1.5, each caught by its run)
+   * - 1.5-2
+     - Reusing the level names for new layouts means main no longer
+       rebuilds release 1.3's two changes or release 1.4's derivative, and
+       the plan gave no reason for leaving the ECO route and the spares.
+     - serious
+     - The level names are those of the locked limits and stay. Releases
+       1.3 and 1.4 rebuild from their release commits (25c91d5, 68e7705),
+       as release 1.0 does from its own; the grades still rebuild releases
+       1.1 and 1.2 from main. The reasons stand in the specification
+       (section Release 1.5), and the late change's scripts stay in the
+       tree, naming the commit at which they run.
+     - the README's release 1.5 section; run record r47
+   * - 1.5-3
+     - With the blocked read first, configuration reads back to back and a
+       transmit engine taking one descriptor in four cycles leave a
+       streaming QP 4 H2CData PDUs in 4,000 cycles against 997 before.
+     - minor
+     - A read that goes ahead of a granted build leaves the build owed the
+       next slot, so reads and builds that contend take turns.
+     - ``reads_beside_builds``; the fault ``owed_build_ignored``

@@ -16,6 +16,17 @@ later run replaces them. Release 1.3 added a late change to both grades
 (section Release 1.3), and release 1.4 a compact derivative of the 800 MHz
 part in a smaller outline (section Release 1.4: compact derivative).
 
+Release 1.5 changes four behaviours of the function, which releases 1.1 to
+1.4 keep as follows. A read or clear of ``ERROR`` can see or clear bit 2 or 3
+of an event that comes after it in the stream. With ``split_min`` 0, a QP
+requests the R2T class when its usable window holds ``pdu_overhead`` alone,
+and then sends an H2CData PDU with no data. A write to an enabled QP that
+leaves its R2T table entry valid with a remaining length of 0 is taken, and the
+next build sends an H2CData PDU with no data. A contended configuration read
+that finds the descriptor FIFO full takes a freed entry only when no build is
+granted, so the read and the events behind it wait for as long as builds keep
+the FIFO full.
+
 Release 1.1
 -----------
 
@@ -1025,8 +1036,10 @@ Resets
 Both resets are synchronous and active low, and the block has no reset
 synchronizer of its own. Each reset must therefore reach its pin from a
 register on its own clock, within the input budget above, and both clocks must
-run while a reset is low. Each domain can be reset alone while the other
-runs. Coyote-TXS interface, section Resets, gives the exact edges.
+run while a reset is low. ``db_clk`` may stop at other times, and the doorbells
+that the port has taken still reach the core. Each domain can be reset alone
+while the other runs. Coyote-TXS interface, section Resets, gives the exact
+edges.
 
 .. list-table::
    :header-rows: 1
@@ -1093,12 +1106,16 @@ The TCP receive engine:
   An R2T sent without a credit is dropped and sets bit 3 of ``ERROR``.
 - coalesces ACKs so that ACK, R2T and configuration events together arrive at
   most once per four cycles while descriptors stream at full rate. More events
-  are accepted, but they lower the descriptor rate.
+  are accepted, but they can lower the descriptor rate, to one in six cycles
+  for one event every three cycles (Coyote-TXS specification, section Slots,
+  builds and events).
 
-The transmit engine can hold ``desc_ready`` low at any time. The throughput
-target covers minimum capsules at 200 Gb/s when each capsule goes in a TCP
-segment of its own (Coyote-TXS specification, section Throughput and traffic
-mix).
+The transmit engine can hold ``desc_ready`` low at any time. While the
+descriptor FIFO is full, a configuration read waits until the transmit engine
+takes one or two descriptors, and the events behind it wait with it
+(Coyote-TXS interface, section Configuration). The throughput target covers minimum capsules at 200 Gb/s when
+each capsule goes in a TCP segment of its own (Coyote-TXS specification, section
+Throughput and traffic mix).
 
 The host interface and the host software:
 

@@ -202,7 +202,8 @@ driven 0 and are ignored.
 Completions update the QP's queue state when they leave the ingress buffer and
 never wait for the context pipeline. Every other event is one operation of the
 context pipeline. Operations on one QP take effect in the order of the event
-stream.
+stream, and so do the flags that events set in ``ERROR`` (section Global
+registers).
 
 ACK
 ~~~
@@ -230,10 +231,11 @@ R2T
 The receive engine may send an R2T event only while it holds an R2T credit. It
 holds 16 credits after a core reset, spends one on every R2T event, and gets one
 back for every cycle in which ``evt_credit`` is high. A credit returned in a
-cycle can be spent by an R2T accepted at the edge that ends that cycle. The block never holds an
-R2T at ingress, so ACKs and completions behind an R2T always make progress.
-When no credit is left, the receive engine keeps further R2Ts and goes on
-sending other events past them.
+cycle can be spent by an R2T accepted at the edge that ends that cycle. The
+block never holds an R2T at ingress, so the events behind an R2T always make
+progress. A configuration read among them waits only for a descriptor FIFO
+entry (section Configuration). When no credit is left, the receive engine keeps
+further R2Ts and goes on sending other events past them.
 
 An R2T is checked in the context pipeline. It is rejected when any of these
 holds:
@@ -244,8 +246,8 @@ holds:
   ``2^buffer_shift``
 - its QP is disabled
 
-A rejected R2T sets the matching bit of the QP's ``error_flags`` (a disabled QP
-has none) and bit 0 of ``ERROR``, and is dropped.
+A rejected R2T sets the bit of each rule that it breaks in the QP's
+``error_flags`` (a disabled QP has none) and bit 0 of ``ERROR``, and is dropped.
 
 An accepted R2T goes into the QP's R2T table entry when that is free. Otherwise
 it waits in the shared wait queue of 16 entries, and the build that ends the
@@ -269,7 +271,13 @@ unless you write those bytes.
 
 A configuration read returns a read-response descriptor. It takes a descriptor
 FIFO entry, so it waits in the ingress buffer while no entry is free, and the
-event stream waits behind it.
+event stream waits behind it. A read that has found no free entry takes the next
+entry freed, ahead of a granted build, unless a build is owed. A build is owed
+from a read that issued while a granted build could have, until the next build
+issues, so a read and a build that both wait take the freed entries in turn. The
+read and the events behind it therefore wait for the transmit engine to free at
+most two entries, not for the builds, and the response follows the descriptors
+ahead of it in the FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +301,12 @@ event stream waits behind it.
 A write to an enabled QP that would leave its context contradictory is
 rejected as a whole. It sets bit 3 of the QP's ``error_flags`` and bit 1 of
 ``ERROR``. The context is contradictory when ``split_min`` is above
-``max_data_length`` or ``max_data_length`` is zero. Writes to a disabled QP are
-always taken, so you can initialize the fields in any order. The enable
-operation checks the whole context instead.
+``max_data_length`` or ``max_data_length`` is zero. A write to an enabled QP
+that would leave its R2T table entry valid with a remaining length of 0 is
+rejected in the same way, because the burst would send an H2CData PDU with no
+data. Writes to a disabled QP are always taken, so you can initialize the
+fields in any order. The enable operation checks the connection context
+instead, and clears the R2T table entry.
 
 Doorbells
 ---------
@@ -337,7 +348,7 @@ type. Reserved bits are 0.
    * - ``[253]``
      - 1
      - last PDU of the burst
-     - invalid target
+     - invalid target (10 to 15)
    * - ``[252]``
      - header digest
      - header digest
@@ -353,7 +364,8 @@ type. Reserved bits are 0.
    * - ``[239:224]``
      - command ID (SQ slot)
      - command ID
-     - ``[239:236]`` target, ``[231:224]`` register
+     - ``[239:236]`` target and ``[231:224]`` register as the read gave
+       them, for every target
    * - ``[223:208]``
      - 0
      - transfer tag
@@ -380,8 +392,10 @@ type. Reserved bits are 0.
      - read data
 
 The read data of a read response occupies bits 63 to 0, and is 0 for an
-invalid target. Like every output, ``desc_valid`` and ``desc_data`` hold until
-``desc_ready`` takes the descriptor.
+invalid target. Bit 253 is clear for every other read, a read of an unknown
+global register included (section Global registers). Like every output,
+``desc_valid`` and ``desc_data`` hold until ``desc_ready`` takes the
+descriptor.
 
 The command buffer address is ``buffer_handle + (command_id << buffer_shift)``,
 and the data address adds the data offset, both modulo 2^64. The TCP sequence
@@ -393,7 +407,9 @@ Memories
 Each QP has a record of 512 bits in eight 64-bit words. Their contents are
 undefined after a reset, so you write every word of the connection context and
 the command data context before you enable the QP. Fields marked pipeline are
-updated by the block.
+updated by the block. Bits that no table below names keep what was last written
+to them, except in the R2T table, whose two words the pipeline writes whole with
+those bits 0.
 
 Connection context
 ~~~~~~~~~~~~~~~~~~
@@ -477,7 +493,10 @@ R2T table
      - valid, a burst is open
 
 The table belongs to the pipeline. You can read it, and a write to it is taken
-as given.
+as given, unless it would leave an enabled QP's entry valid with a remaining
+length of 0 (section Configuration). An enable and a disable write both words 0. The build that ends a
+burst with no R2T of the QP waiting keeps the transfer tag, the command ID and
+the offset past the burst in word 0, and writes word 1 to 0.
 
 Command data context
 ~~~~~~~~~~~~~~~~~~~~
@@ -592,7 +611,16 @@ Global registers
 
 ``ERROR`` bit 0 is a rejected R2T, bit 1 a rejected configuration write, bit 2
 an unknown event type, bit 3 an R2T beyond the credits, bit 4 an invalid
-target or register, and bit 5 a dropped doorbell.
+target or register, and bit 5 a dropped doorbell. A flag is cleared by a write
+of 1 to it with byte enable 0 set, a set in the cycle of its clear wins, and a
+core reset clears every flag. A doorbell reset leaves bit 5 as it is.
+
+Bits 0 to 4 follow the event stream. A read or clear of ``ERROR`` sees or
+clears the flags of the events ahead of it in the stream and never those of the
+events behind it. Bits 0, 1 and 4 reach ``ERROR`` in the P3 of the operation
+that raises them. Bits 2 and 3 reach it two cycles after their event leaves the
+ingress buffer, which is at the end of the P3 of the operation ahead of the
+event at the earliest.
 
 Bit 5 is set at the edge that ends each cycle in which the core takes a
 doorbell from the doorbell FIFO that does not set its QP's SQ tail. That is a
@@ -601,21 +629,27 @@ same QP in the same cycle. An enable or disable of another QP in that cycle
 does not matter: a doorbell for a disabled QP sets the bit, and one for an
 enabled QP does not. A doorbell taken once an enable has been written sets the
 tail and leaves the bit alone, also while the pipeline is idle and still holds
-that enable. Like bits 0 to 4, the bit is cleared by a write of 1 with byte
-enable 0 set, a set in the cycle of its clear wins, and a core reset clears it.
-A doorbell reset leaves it as it is. Bit 5 of ``ERROR`` appears from release
-1.3 on; earlier releases read it as 0. A write of ``CLASS_WEIGHT`` with a weight of 0 is rejected
-as a whole and sets bit 1. Reads and writes of other registers set bit 4, and a read of one returns 0.
+that enable. Bit 5 of ``ERROR`` appears from release 1.3 on; earlier releases
+read it as 0.
+
+A write of ``CLASS_WEIGHT`` with a weight of 0 is rejected as a whole and sets
+bit 1. Reads and writes of other registers set bit 4, and a read of one returns
+0.
+
+Both counts of ``STATUS`` are taken when the read leaves the pipeline. The R2T
+credits in use are the R2Ts taken at the port with a credit, less the cycles in
+which ``evt_credit`` was high, so a read can count an R2T taken just behind it.
 
 Scheduling
 ----------
 
 The usable window of a QP is ``snd_wnd - ((snd_nxt - snd_una) mod 2^32)``, as a
-signed number. A QP requests the R2T class when it is enabled, its R2T table
-entry is valid, and the usable window is at least
-``pdu_overhead + min(remaining, split_min)``. It requests the command class
-when it is enabled, its SQ tail differs from its SQ head, its credit is above
-zero, and the usable window is at least ``capsule_length``.
+signed number that is the exact difference, not reduced modulo 2^32. A QP
+requests the R2T class when it is enabled, its R2T table entry is valid, and the
+usable window is at least ``pdu_overhead + max(1, min(remaining, split_min))``.
+It requests the command class when it is enabled, its SQ tail differs from its
+SQ head, its credit is above zero, and the usable window is at least
+``capsule_length``.
 
 The arbiter grants at most once in four cycles on average and never twice
 within three cycles, so a grant that lost a cycle to an event is made up. Within a class it takes QPs in
@@ -628,11 +662,12 @@ when it reaches the pipeline becomes a null build, with no descriptor and no
 weight used.
 
 An H2CData PDU carries ``min(remaining, max_data_length, usable window -
-pdu_overhead)`` bytes of data. It is never shorter than ``split_min`` unless it
-ends the burst. It advances ``snd_nxt`` by ``pdu_overhead`` plus its length and
-the burst's offset by its length. A command capsule is never split. It takes
-slot SQ head, advances the head by one (to 0 after ``sq_size - 1``), takes one
-credit and advances ``snd_nxt`` by ``capsule_length``.
+pdu_overhead)`` bytes of data, which is never 0. It is never shorter than
+``split_min`` unless it ends the burst. It advances ``snd_nxt`` by
+``pdu_overhead`` plus its length and the burst's offset by its length. A command
+capsule is never split. It takes slot SQ head, advances the head by one (to 0
+after ``sq_size - 1``), takes one credit and advances ``snd_nxt`` by
+``capsule_length``.
 
 Eligibility trace
 -----------------
@@ -644,8 +679,10 @@ block, ``elig_valid`` is high in the cycle after edge 4 and is sampled at edge
 5. When another QP streams builds, the event can wait one cycle for a pipeline
 slot, and ``elig_valid`` is sampled at edge 6 at the latest. These bounds hold
 for an uncontended event, which enters an empty ingress buffer at least three
-cycles after the previous accepted event. A contended event can take longer. Changes made by
-doorbells and completions alone do not appear in the trace.
+cycles after the previous accepted event. A contended event can take longer.
+Changes made by doorbells and completions alone do not appear in the trace. A
+class that a doorbell or completion raises in the cycle of a pipeline update of
+the same QP is traced with that update.
 
 On the same idle block, with the descriptor FIFO empty and ``desc_ready``
 high, the descriptor of the PDU that the event makes ready is transferred at
@@ -696,14 +733,13 @@ doorbells in the doorbell FIFO. A doorbell reset clears only the write side of
 the doorbell FIFO, and every doorbell accepted before it is still delivered to
 the core.
 
-``evt_ready`` and ``desc_valid`` are low at the first rising edge of ``clk`` at
-which ``rst_n`` is sampled low, and stay low while it is. A transfer offered at
-that edge is not taken, because the reset is not high there. Let edge R be the
-first edge of ``clk`` at which ``rst_n`` is sampled high again. ``evt_ready``
-rises at edge R, so the first event can be accepted at edge R+1. ``evt_credit``
-is low while ``rst_n`` is sampled low, and credit returns still pending at the
-reset are dropped, because the receive engine's R2T credits return to 16 with
-the same reset.
+``evt_ready``, ``desc_valid`` and ``evt_credit`` fall at the first rising edge
+of ``clk`` at which ``rst_n`` is sampled low, and stay low while it is sampled
+low. A transfer offered at that edge is not taken, because the reset is not high
+there. Let edge R be the first edge of ``clk`` at which ``rst_n`` is sampled
+high again. ``evt_ready`` rises at edge R, so the first event can be accepted at
+edge R+1. Credit returns still pending at the reset are dropped, because the
+receive engine's R2T credits return to 16 with the same reset.
 
 The two sides of the doorbell FIFO clear their pointers together, through a
 request and acknowledge handshake across the clock boundary, so neither side

@@ -186,7 +186,11 @@ the R2T and command builds. The model checks:
 - Timing. An uncontended event reaches P3 by the fifth cycle after the edge
   that accepted it, so its trace entry is sampled at edge 6 at the latest.
   An event waits at most 6 cycles at the head of ingress and a granted build
-  at most 5 cycles for P0, so nothing starves.
+  at most 5 cycles for P0, so nothing starves in a model that leaves out
+  configuration reads and the descriptor FIFO. A read's progress behind
+  builds, and the builds' beside a stream of reads, are checked by the
+  testbench's runs ``read_behind_builds`` and ``reads_beside_builds``, not by
+  the model.
 
 The stream check (``CHECK_STREAM_LATENCY``) runs the same model beside a
 stream. QP 0 has a burst that never ends, and the arbiter grants it R2T

@@ -22,7 +22,8 @@ with configuration writes, then enable it through its QP control word. From
 then on you ring its doorbell whenever you post commands. The QP requests the
 command class while it has a posted command, queue-depth credit and a send
 window that covers a capsule. It requests the R2T class while an R2T burst is
-open and the window covers the next H2CData PDU.
+open and the window covers the shortest H2CData PDU that the burst allows,
+which carries at least one byte (Coyote-TXS interface, section Scheduling).
 
 The arbiter grants one QP and class at a time. Each grant becomes a build in
 the context pipeline, which sends the descriptor and advances the QP's
@@ -57,7 +58,8 @@ Units
      - issue, SRAM access, forwarding, sequence arithmetic, P3 updates
    * - ``txs_pdu_builder``
      - PDU builder
-     - PDU length and descriptor fields of a build
+     - PDU length and next state of a build, request terms after every
+       operation, with ``split_min`` taken as at least 1
    * - ``txs_r2t_wait``
      - R2T wait queue
      - 16 waiting R2Ts in flops, oldest first for each QP
@@ -150,19 +152,40 @@ this order:
 
 1. an uncontended event, which entered an empty ingress buffer at least three
    cycles after the previous accepted event,
-2. the granted build,
-3. any other event.
+2. a configuration read at the head of the ingress buffer that has found no
+   free descriptor FIFO entry, marked by a flag until it issues,
+3. the granted build,
+4. any other event.
 
-The order keeps the event-to-eligible bound for uncontended events and gives a
-saturated event stream no way to push builds below one in four cycles.
+A read goes first by place 1 or 2 only while no build is owed. A build is
+owed from the cycle in which a read issues while the granted build could have
+issued until the next build issues, so that reads and builds that contend for
+the slot take it in turn.
+
+The first place keeps the event-to-eligible bound for uncontended events.
+
+A build or a configuration read issues only if it can reserve a descriptor
+FIFO entry in the same cycle, so P3 cannot meet a full FIFO. A configuration
+read waits in the ingress buffer, and a build waits in the arbiter. The second
+place gives a read that has found the FIFO full the next freed entry, or the
+one after it when a build is owed, so the read and the events behind it wait
+for the transmit engine to free at most two entries, not for the builds. It
+arises only while the FIFO is full, when the transmit engine and not the
+builds sets the descriptor rate. A stream of reads above the event budget
+then shares the freed entries with the builds, and can't stop them.
+
+Above the budget of one event in four cycles (section Throughput and traffic
+mix), the spacing of the events sets the descriptor rate. ACK, R2T and write
+events three or more cycles apart are uncontended and each goes ahead of a
+build, so one such event every three cycles lowers the rate to one descriptor
+in six cycles. Reads take their turn with the builds, as above. Events closer
+together wait behind the granted build, and both builds and events then go at
+one in four cycles.
+
 Completions wait in the ingress buffer while a QP-control access is in P1 to
 P3, so a control read sees exactly the completions that came before it in the
 stream, and a completion behind an enable is not dropped as one for a
 disabled QP.
-
-A build or a configuration read issues only if it can reserve a descriptor
-FIFO entry in the same cycle, so P3 cannot meet a full FIFO. A configuration
-read waits in the ingress buffer, and a build waits in the arbiter.
 
 A build checks eligibility again in P2, on the forwarded record and on the
 QP's enable and queue state. When the QP has run out of work or has been
@@ -906,10 +929,12 @@ Release 1.3: dropped doorbell flag
 
 Release 1.3 adds bit 5 of ``ERROR``, which is set for each doorbell that the
 core takes without setting its QP's SQ tail (Coyote-TXS interface, section
-Global registers). It is a late change, made on the routed databases of both
-grades by an engineering change order (ECO): release 1.1's 800 MHz grade and
-release 1.2's 1 GHz grade keep every placed cell, their clock trees and the
-reset tree, and take the change as new cells and wires. Nothing else that you
+Global registers). Release 1.3 made it as a late change on the routed
+databases of both grades by an engineering change order (ECO): release 1.1's
+800 MHz grade and release 1.2's 1 GHz grade kept every placed cell, their clock
+trees and the reset tree, and took the change as new cells and wires. From
+release 1.5 both levels are laid out afresh from the changed copy (section
+Release 1.5: mended event order, data length and reads). Nothing else that you
 see at the ports changes. With bit 5 left out, every output in every cycle
 equals release 1.1's.
 
@@ -938,19 +963,20 @@ How the repository holds it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The frozen design's RTL, model, bench, constraints and flow stay on main as
-they were, so that ``make`` rebuilds both released databases byte for byte.
-The change is three patches in ``eco/``: ``rtl.patch``, ``model.patch`` and
-``tb.patch``. ``make eco-src`` applies them to a copy in ``build/eco/src``.
-Each grade's late change is a level of its own, ``coyote_txs_eco`` and
+they were, so that ``make`` rebuilds both grades' released databases byte for
+byte. The change is three patches in ``eco/``: ``rtl.patch``, ``model.patch``
+and ``tb.patch``, and release 1.5 adds its own after them. ``make eco-src``
+applies them in order to a copy in ``build/eco/src``. Each grade's changed
+function is a level of its own, ``coyote_txs_eco`` and
 ``coyote_txs_1ghz_eco``, with its design description in ``designs/``, its
 settings in ``flow/coyote_txs_eco/`` or ``flow/coyote_txs_1ghz_eco/`` (the
-grade's own, and those of the change), its sign-off configuration with the
-grade's limits, and its build folder. The levels keep the grades' constraints.
+grade's own), its sign-off configuration with the grade's limits, and its
+build folder. The levels keep the grades' constraints.
 
 The ECO
 ~~~~~~~
 
-Each level's ECO runs in these steps:
+Release 1.3's ECO ran in these steps, at its release commit 25c91d5:
 
 1. The changed RTL is synthesized with the grade's script and settings.
 2. ``flow/eco_patch.py`` finds the patch between the grade's netlist and the
@@ -998,8 +1024,8 @@ After the patch is routed and extracted, a tapped start net that breaks a slew
 or load limit gets its tap buffered too, and is routed again before the
 repairs.
 
-CI proves the patch at netlist level and runs the early sign-off on the
-changed netlist. The ECO on the routed database runs in ``make signoff``.
+In release 1.3, CI proved the patch at netlist level, and the ECO on the
+routed database ran in ``make signoff``.
 
 Measured results of the late change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1120,6 +1146,84 @@ on the derivative; this is the procedure that the spares are laid out for.
 The number of spare gates within reach bounds a fix: a group has nine gates,
 and in open rows about nine groups stand within 20 um of a cell (a circle of
 20 um over a grid pitch of 11.69 by 12.10 um), fewer beside the SRAMs.
+
+Release 1.5: mended event order, data length and reads
+------------------------------------------------------
+
+Release 1.5 mends four points of the function, each at the ports
+(Coyote-TXS interface, sections Global registers, Scheduling, Configuration
+and R2T table):
+
+- ``ERROR`` bits 2 and 3 take effect in stream order. ``txs_event_ingress``
+  raises them from the pop of its buffer, and two flops of its own
+  (``unknown_popped``, ``overrun_popped``) hold them one more cycle, so that
+  each reaches ``ERROR`` after the P3 of the operation ahead of its event.
+- No H2CData PDU has a data length of 0. ``txs_pdu_builder`` takes
+  ``split_min`` as at least 1 in every R2T request term, and a PDU that fills
+  the window no longer requests again, since it leaves a usable window of 0.
+- ``txs_context_pipe`` rejects a write to an enabled QP that would leave its
+  R2T table entry valid with a remaining length of 0, like a contradictory
+  write.
+- ``txs_context_pipe`` gives a read that has found the descriptor FIFO full
+  the next freed entry (``read_blocked``), and owes the build the slot after a
+  read has gone ahead of it (``build_owed``), as section Slots, builds and
+  events gives.
+
+The changed bench fails any H2CData descriptor with a data length of 0 in
+every run, and has four runs for the mends, chained behind the entries named
+below in both late changes' design descriptions. Each fails on the changed
+copy without the mend, and each has a planted fault in ``make bench-faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Run
+     - After
+     - Covers
+   * - ``error_flag_order``
+     - ``config``
+     - an unknown event and an R2T beyond the credits 0 to 6 idle cycles
+       behind a clear or a read of ``ERROR``, on an idle block and behind
+       reads while a QP streams
+   * - ``empty_h2c_window``
+     - ``r2t``
+     - ``split_min`` 0 with a window of ``pdu_overhead`` alone, then with
+       ``pdu_overhead`` 0 and a window filled and closed, and a write that
+       leaves an R2T entry valid with nothing remaining
+   * - ``read_behind_builds``
+     - ``backpressure``
+     - an ACK and a read on consecutive edges beside a streaming QP, the
+       transmit engine taking one descriptor in 5 to 8 cycles, with the
+       read's response and the events behind it bounded
+   * - ``reads_beside_builds``
+     - ``latency``
+     - reads back to back and one every 3 cycles beside a streaming QP, the
+       transmit engine taking one descriptor in 3 or 4 cycles, with half of
+       the freed entries left to the builds
+
+The mend is a fourth patch, ``eco/rtl_mend.patch``, which ``make eco-src``
+applies to the changed copy after release 1.3's patches. The frozen RTL on
+main stays release 1.1's, so the grades ``coyote_txs`` and
+``coyote_txs_1ghz`` still rebuild releases 1.1 and 1.2 byte for byte and keep
+the four points unmended.
+
+Every level that carries release 1.3's function takes the mend by a new
+layout from the changed copy: ``coyote_txs_eco`` and ``coyote_txs_1ghz_eco``
+with their grade's settings, constraints, outline, pins and pin order, and
+``coyote_txs_compact`` with its own. An ECO on the routed databases was
+weighed and not taken. The read rule reaches the issue decision, which drives
+the address and enables of all eight SRAMs, the P1 registers and the arbiter,
+and the request terms sit in the window adders. Release 1.3's patch finder
+gave 1,129 cells and 4 registers for the 800 MHz grade, over that ECO's goal
+of 1,000, and its random values never met the request terms' difference
+(``split_min`` 0 with a window of ``pdu_overhead`` alone), so the proof of the
+patched netlist failed at ``p3_r2t_ready``. The derivative's spares, about
+nine gates within reach of a cell, can't hold such a patch either. The late
+change's scripts (``flow/eco_patch.py``, ``flow/stages/change.tcl``,
+``flow/change_map.py``) stay in the tree outside the build and CI, and run at
+commit 04eead3, where ``make GRADE=coyote_txs_eco`` still makes release 1.3's
+change.
 
 Verification
 ------------
