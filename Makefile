@@ -6,25 +6,21 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Speed grade: coyote_txs is the 800 MHz grade of release 1.1, coyote_txs_1ghz the 1 GHz grade,
-# and coyote_txs_compact the compact derivative of release 1.4, laid out afresh from the changed
-# copy of the RTL in a smaller outline, with spare cells. Each grade has its design description,
-# flow settings, sign-off configuration and build folder; all share the RTL, the bench and the
-# stage scripts in flow/stages.
-# The late change of release 1.3 is made on each grade's routed database as its own level,
-# coyote_txs_eco and coyote_txs_1ghz_eco, whose BASE_GRADE is the grade it starts from.
-GRADES := coyote_txs coyote_txs_1ghz coyote_txs_compact
-ECO_LEVELS := coyote_txs_eco coyote_txs_1ghz_eco
+# Level: coyote_txs is the 800 MHz grade of release 1.1 and coyote_txs_1ghz the 1 GHz grade of
+# release 1.2, both built from the frozen RTL. coyote_txs_eco and coyote_txs_1ghz_eco are the same
+# grades laid out afresh from the changed copy of the RTL, with their grade's settings, outline and
+# pins, and coyote_txs_compact the compact derivative of the 800 MHz grade, laid out from the
+# changed copy in a smaller outline, with spare cells. Each level has its design description, flow
+# settings, sign-off configuration and build folder; all share the stage scripts in flow/stages.
+GRADES := coyote_txs coyote_txs_1ghz coyote_txs_eco coyote_txs_1ghz_eco coyote_txs_compact
 GRADE ?= coyote_txs
-ifeq ($(filter $(GRADE),$(GRADES) $(ECO_LEVELS)),)
-$(error GRADE is $(GRADE), not one of $(GRADES) $(ECO_LEVELS))
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
 endif
 FLOW_DIR := flow/$(GRADE)
 STAGES := flow/stages
 include $(FLOW_DIR)/grade.mk
-ifeq ($(filter $(GRADE),$(ECO_LEVELS)),)
 BASE_GRADE := $(GRADE)
-endif
 
 # Read a key of the grade's design description, a list as words
 design_key = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
@@ -56,7 +52,7 @@ PYTHON_EXE ?= python3
 # and the platform bars the narrowest cells for pin access.
 DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
-export GRADE FLOOR_TRIAL BASE_GRADE START_MD5 FLOW_DIR SIGNOFF_CONFIG DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT \
+export GRADE FLOOR_TRIAL BASE_GRADE FLOW_DIR SIGNOFF_CONFIG DESIGN_TOP RTL_FILES BUILD_DIR THREADS DONT_USE_CELLS SLVT_PRICE SDC_FILE SDC_SHIFT \
 	GATESIM_CMD SIM_RUN
 export SYNTH_SDC = $(SDC_FILE)
 export SYNTH_SDC_EXTRA
@@ -87,7 +83,7 @@ STAGE_TIME_FORMAT := make: stage took %e s, peak memory %M kB
 STAGE_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(STAGE_TIME_FORMAT)")
 
 .PHONY: synth floorplan place cts route eco final gds views early check-floorplan check-final check-netlists \
-	check-faults scan-shift reset-xcheck sim-faults picture change-map design ir-map hold-classes power-split liberty-compare release-proofs change-proofs bench-faults mutant-proofs mutant-proofs-changed equiv model bench function signoff-run signoff ci clean FORCE
+	check-faults scan-shift reset-xcheck sim-faults picture design ir-map hold-classes power-split liberty-compare release-proofs change-proofs bench-faults mutant-proofs mutant-proofs-changed equiv model bench function signoff-run signoff ci clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -149,68 +145,12 @@ $(BUILD_DIR)/final.sig: $(BUILD_DIR)/eco.odb FORCE
 $(BUILD_DIR)/gds.sig: $(BUILD_DIR)/final.odb FORCE
 	$(call signature,$(GDS_INPUTS),$(MACROS))
 
-# Late change: the start is the base grade's final database, built by the base grade's flow,
-# and the patch is found between the base's netlist and the changed RTL's
-ifneq ($(BASE_GRADE),$(GRADE))
-START_DIR := build/$(BASE_GRADE)
-CHANGE_SOURCES := eco-src
-PATCH_INPUTS = $(START_DIR)/synth.v $(BUILD_DIR)/synth.v flow/eco_patch.py
-CHANGE_INPUTS = $(START_DIR)/final.def $(START_DIR)/scan_chains.txt $(BUILD_DIR)/patch.txt $(ROUTED_SCRIPTS) \
-	$(STAGES)/change.tcl $(FLOW_DIR)/config.tcl
-.PHONY: start start-synth patch check-patch check-patch-fault
-start:
-	env -u THREADS $(MAKE) --no-print-directory GRADE=$(BASE_GRADE) gds
-
-start-synth:
-	env -u THREADS $(MAKE) --no-print-directory GRADE=$(BASE_GRADE) synth
-
-$(BUILD_DIR)/synth.sig: | eco-src
-
-$(BUILD_DIR)/patch.sig: $(BUILD_DIR)/synth.v start-synth FORCE
-	$(call signature,$(PATCH_INPUTS),patch boundary registers)
-
-$(BUILD_DIR)/patch.txt: $(BUILD_DIR)/patch.sig
-	@echo "make: functional patch of $(GRADE)"
-	$(PYTHON_EXE) flow/eco_patch.py --base $(START_DIR)/synth.v --new $(BUILD_DIR)/synth.v \
-		--liberty $(PLATFORM)/lib/NLDM --out $@ --verilog $(BUILD_DIR)/patched_base.v 2>&1 | tee $(BUILD_DIR)/patch.log
-
-patch: $(BUILD_DIR)/patch.txt
-
-# Prove the base's netlist with the patch applied equal to the changed RTL's netlist, register by
-# register, since both keep every register's name
-PATCH_PROOF_DIR = $(realpath build)/$(GRADE)/patch_proof
-check-patch: $(BUILD_DIR)/patch.txt
-	@rm -rf $(PATCH_PROOF_DIR) && mkdir -p $(PATCH_PROOF_DIR)/in
-	cp $(BUILD_DIR)/synth.v $(PATCH_PROOF_DIR)/in/changed.v
-	cp $(BUILD_DIR)/patched_base.v $(PATCH_PROOF_DIR)/in/patched.v
-	cd $(PATCH_PROOF_DIR) && $(EQUIV_PAIRED_CMD) in/changed.v in/patched.v 2>&1 | tee run.log
-
-# Show that the proof fails on a patched netlist whose new flop takes a constant
-check-patch-fault: $(BUILD_DIR)/patch.txt
-	@rm -rf $(PATCH_PROOF_DIR)_fault && mkdir -p $(PATCH_PROOF_DIR)_fault/in
-	cp $(BUILD_DIR)/synth.v $(PATCH_PROOF_DIR)_fault/in/changed.v
-	awk '/doorbell_dropped_flag/ { inside = 1 } inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)"); inside = 0; tied = 1 } \
-		{ print } END { exit !tied }' $(BUILD_DIR)/patched_base.v > $(PATCH_PROOF_DIR)_fault/in/patched.v
-	@if (cd $(PATCH_PROOF_DIR)_fault && $(EQUIV_PAIRED_CMD) in/changed.v in/patched.v > run.log 2>&1); then \
-		echo "make: the patch proof passed on a netlist with the new flop's data tied low"; exit 1; \
-	fi
-	@tail -2 $(PATCH_PROOF_DIR)_fault/run.log
-	@echo "make: the patch proof failed on the tied flop, as it must"
-
-$(BUILD_DIR)/eco.sig: $(BUILD_DIR)/patch.txt start FORCE
-	$(call signature,$(CHANGE_INPUTS),$(STAGE_SETTINGS))
-
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sig
-	@echo "make: late change on the final database of $(BASE_GRADE)"
-	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/change.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
-else
 $(BUILD_DIR)/eco.sig: $(BUILD_DIR)/route.odb FORCE
 	$(call signature,$(ECO_INPUTS),$(STAGE_SETTINGS))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sig
 	@echo "make: ECO on the routed design"
 	$(STAGE_TIME) $(PNR_CMD) $(STAGES)/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
-endif
 
 # Stages
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sig
@@ -284,22 +224,22 @@ views: $(BUILD_DIR)/final.gds
 	done
 	@echo "make: reading the views back"
 	$(VIEWS_CHECK)
-	@echo "make: abstract against release 1.0's$(if $(PIN_REFERENCE_GRADE), pin order on the level's own outline)"
-	$(PYTHON_EXE) flow/checks/compare_abstract.py $(if $(PIN_REFERENCE_GRADE),compare-order,compare) \
+	@echo "make: abstract against release 1.0's$(if $(OWN_OUTLINE), pin order on the level's own outline)"
+	$(PYTHON_EXE) flow/checks/compare_abstract.py $(if $(OWN_OUTLINE),compare-order,compare) \
 		$(VIEWS_DIR)/$(DESIGN_TOP).lef tests/cases/abstract_release_1_0.txt \
-		$(if $(PIN_REFERENCE_GRADE),--def $(BUILD_DIR)/final.def)
+		$(if $(OWN_OUTLINE),--def $(BUILD_DIR)/final.def)
 	@ls -l $(VIEWS_DIR)
 
 # Show that the read-back fails on a truncated, renamed, empty or missing view, on pins under
 # an obstruction and on cut constraints, and the abstract comparison on a moved pin
 view-faults:
-	VIEW_TIMING='$(VIEW_TIMING)' $(if $(PIN_REFERENCE_GRADE),OUTLINE_DEF=$(BUILD_DIR)/final.def) \
+	VIEW_TIMING='$(VIEW_TIMING)' $(if $(OWN_OUTLINE),OUTLINE_DEF=$(BUILD_DIR)/final.def) \
 		flow/checks/run_view_faults.sh $(VIEWS_DIR)
 
 # Checks
-# A late change is never placed in CI, so its early run reads the changed RTL's netlist.
-EARLY_INPUT = $(if $(CHANGE_SOURCES),$(BUILD_DIR)/synth.v,$(BUILD_DIR)/place.def)
-early: $(if $(CHANGE_SOURCES),$(BUILD_DIR)/synth.v,place)
+# A level that CI does not place (EARLY_FROM_SYNTHESIS) has its early run on its synthesized netlist.
+EARLY_INPUT = $(if $(EARLY_FROM_SYNTHESIS),$(BUILD_DIR)/synth.v,$(BUILD_DIR)/place.def)
+early: $(if $(EARLY_FROM_SYNTHESIS),$(BUILD_DIR)/synth.v,place)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(THREADS) --out build/signoff/$(GRADE)_early
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
@@ -315,7 +255,7 @@ check-final: $(BUILD_DIR)/final.odb
 # Look for the withdrawn 256x128 SRAM in every netlist that the flow wrote up to NETLIST_STAGE,
 # which is placement in CI and the views in the sign-off
 NETLIST_STAGE ?= place
-check-netlists: $(if $(CHANGE_SOURCES),$(BUILD_DIR)/patch.txt,place)
+check-netlists: place
 	flow/checks/check_netlists.sh $(BUILD_DIR) $(NETLIST_STAGE)
 
 # Show that each floorplan and netlist check fails on its planted fault
@@ -351,12 +291,6 @@ congestion-map: $(if $(FLOOR_TRIAL),,$(BUILD_DIR)/route.odb)
 unit-regions: $(BUILD_DIR)/final.odb
 	$(PYTHON_EXE) flow/unit_regions.py --def $(BUILD_DIR)/final.def --tiles 4x2 \
 		$(addprefix --lef ,$(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef)) | tee $(BUILD_DIR)/unit_regions.txt
-
-# Draw where a late change's new cells stand: the patch red, tap buffers blue, repair orange,
-# the new flop green
-change-map: $(BUILD_DIR)/final.odb
-	$(PYTHON_EXE) flow/change_map.py --def $(BUILD_DIR)/final.def --changes $(BUILD_DIR)/change.txt \
-		--macro-lef $(PLATFORM)/lef/$(firstword $(MACROS)).lef --out doc/images/change$(IMAGE_SUFFIX:_eco=).png
 
 # Draw each rail's static drop from the sign-off run's analysis, at the typical corner's supply
 IR_DIR ?= build/signoff/$(GRADE)/ir
@@ -460,7 +394,7 @@ model:
 	model/run_models.sh
 
 # Testbench, one run for each entry of the design description, each ending in BENCH PASS
-bench: $(CHANGE_SOURCES) $(SOURCE_COPY)
+bench: $(SOURCE_COPY)
 	@mkdir -p $(BUILD_DIR)/bench
 	@python3 -c 'import json; [print(a) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
 	while read -r plusargs; do \
@@ -472,16 +406,16 @@ bench: $(CHANGE_SOURCES) $(SOURCE_COPY)
 	done
 
 # Show each directed queue-state run of the bench failing on its planted RTL fault
-bench-faults: $(CHANGE_SOURCES) $(SOURCE_COPY)
-	$(if $(CHANGE_SOURCES),DESIGN_JSON=$(DESIGN_JSON)) tests/run_bench_faults.sh $(BUILD_DIR)/bench_faults
+bench-faults: $(SOURCE_COPY)
+	$(if $(SOURCE_COPY),DESIGN_JSON=$(DESIGN_JSON)) tests/run_bench_faults.sh $(BUILD_DIR)/bench_faults
 
 # Lock and design checks of the sign-off command, for a level whose function checks run under
 # another
-design: $(CHANGE_SOURCES) $(SOURCE_COPY)
+design: $(SOURCE_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE)_design
 
 # Function checks of the sign-off command
-function: $(CHANGE_SOURCES) $(SOURCE_COPY)
+function: $(SOURCE_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Every check of the sign-off command, both modes and every corner
@@ -499,20 +433,16 @@ pin-reference:
 signoff-run: pin-reference
 endif
 
-# Rebuild each grade to GDS and judge it, then each late change on its grade's final database, one
-# level after the other, every step run even after a failure; SIGNOFF_GRADES=coyote_txs_eco takes
-# one level alone
+# Rebuild each level to GDS and judge it, one level after the other, every step run even after a
+# failure; SIGNOFF_GRADES=coyote_txs_eco takes one level alone
 # Each step runs at its level's own thread count: the THREADS that this make exports is taken out
 # of the step's environment, and only a THREADS given on the command line reaches it.
 SIGNOFF_STEPS := gds signoff-run views check-final check-netlists scan-shift reset-xcheck sim-faults
-CHANGE_STEPS := check-patch check-patch-fault
-SIGNOFF_GRADES ?= $(GRADES) $(ECO_LEVELS)
+SIGNOFF_GRADES ?= $(GRADES)
 signoff:
 	@passed=0; failed=0; \
 	for grade in $(SIGNOFF_GRADES); do \
-		steps="$(SIGNOFF_STEPS)"; \
-		case " $(ECO_LEVELS) " in *" $$grade "*) steps="$$steps $(CHANGE_STEPS)";; esac; \
-		for step in $$steps; do \
+		for step in $(SIGNOFF_STEPS); do \
 			echo "signoff: $$grade $$step"; \
 			if env -u THREADS $(MAKE) --no-print-directory GRADE=$$grade $$step NETLIST_STAGE=views; then passed=$$((passed + 1)); \
 			else failed=$$((failed + 1)); echo "signoff: $$grade $$step failed"; fi; \
@@ -522,22 +452,21 @@ signoff:
 	test $$failed -eq 0
 
 # Continuous integration
-# The function checks run once, on the changed copy of the 800 MHz grade's late change, whose RTL,
-# model and bench are the frozen ones with the patches applied; the frozen base has only its lock
-# and design checks. Both grades' flows run to placement, and the checks of each placed design then
-# run side by side. Each late change is checked at netlist level, the base netlist with its patch
-# proved equal to the changed RTL's, and has its early sign-off run on that netlist. The compact
-# derivative's flow runs to placement, with its floorplan check, its faults and its early run. Each step
-# writes its own log, and every step runs even after another fails. A step whose placement failed
-# is counted as failed, not run.
+# The function checks run once, on the changed copy of the RTL, model and bench (the frozen ones
+# with the patches applied) as coyote_txs_eco reads it; the frozen grades have only their lock and
+# design checks. Both frozen grades' flows run to placement, and the checks of each placed design
+# then run side by side. The two grades laid out from the changed copy share their grade's
+# settings and have their early sign-off run on their synthesized netlist. The compact
+# derivative's flow runs to placement, with its floorplan check, its faults and its early run. Each
+# step writes its own log, and every step runs even after another fails. A step whose placement
+# failed is counted as failed, not run.
 CI_DIR = build/ci
 CI_CHAINS := "check-floorplan check-netlists check-faults" "equiv" "early"
 CI_GRADE := coyote_txs_1ghz
 CI_GRADE_CHAIN := check-floorplan early
-CI_CHANGE_CHAIN := check-patch check-patch-fault early
 CI_COMPACT := coyote_txs_compact
 CI_COMPACT_CHAINS := "check-floorplan check-faults" "early"
-CI_STEP_COUNT := 24
+CI_STEP_COUNT := 20
 SIGNOFF_JOBS ?= 6
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
@@ -564,16 +493,16 @@ ci:
 	run_step function GRADE=coyote_txs_eco function & \
 	( run_step design design; run_step 1ghz-design GRADE=$(CI_GRADE) design; \
 		run_step change-proofs GRADE=coyote_txs_eco change-proofs; \
-		run_step eco-bench-faults GRADE=coyote_txs_eco bench-faults ) & \
+		run_step eco-bench-faults GRADE=coyote_txs_eco bench-faults; \
+		run_step eco-early GRADE=coyote_txs_eco early; \
+		run_step 1ghz-eco-early GRADE=coyote_txs_1ghz_eco early ) & \
 	( run_step place place; \
 		for chain in $(CI_CHAINS); do \
 			run_after place coyote_txs "" $$chain & \
 		done; \
-		run_after place coyote_txs_eco eco- $(CI_CHANGE_CHAIN) & \
 		wait ) & \
 	( run_step 1ghz-place GRADE=$(CI_GRADE) place; \
 		run_after 1ghz-place $(CI_GRADE) 1ghz- $(CI_GRADE_CHAIN) & \
-		run_after 1ghz-place coyote_txs_1ghz_eco 1ghz-eco- $(CI_CHANGE_CHAIN) & \
 		wait ) & \
 	( run_step compact-place GRADE=$(CI_COMPACT) place; \
 		for chain in $(CI_COMPACT_CHAINS); do \

@@ -6,32 +6,13 @@ synth = "build/coyote_txs_1ghz_eco/synth.v"
 def = "build/coyote_txs_1ghz_eco/final.def"
 gds = "build/coyote_txs_1ghz_eco/final.gds"
 
-
-# The late change starts from the grade's signed-off layout
+# The level is laid out afresh from the changed RTL with the grade's settings, and the chip's
+# wires to it keep their place, so its ports, pins, pin order and outline are held to the grade's
+# final layout of release 1.2
 [frozen]
 start = "build/coyote_txs_1ghz/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "_118101_",
-    "_109044_",
-    "_109043_",
-    "_098981_",
-    "_087378_",
-    "u_config.doorbell_dropped_flag$_SDFF_PP0_"
-]
-reason = "The patch sweeps the cells that only drove the four rewired data pins of ERROR bit 5's read path (_118101_, _109044_, _109043_, _098981_, _087378_), and its new flop u_config.doorbell_dropped_flag is a new sink of the clock tree leaf that clocks ERROR[4:0]. Fill is taken out only under new cells."
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 1000
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "The level has the grade's outline, pins and pin order; only its cells and wires are new."
 
 [[mode]]
 name = "func"

@@ -7,8 +7,6 @@ dir=${1:-build/$design}
 reached=${2:-place}
 
 # Netlists that each stage writes, in flow order
-# A late change on a routed database has its own stages: the changed RTL's synthesis, the patch
-# and the change itself.
 stages="
 synth      synth.v
 floorplan  floorplan.def
@@ -19,15 +17,6 @@ eco        eco.def
 final      final.def final.v
 views      views/$design.v
 "
-if [ -e "$dir/patch.txt" ]; then
-    stages="
-synth      synth.v
-patch      patched_base.v
-eco        eco.def
-final      final.def final.v
-views      views/$design.v
-"
-fi
 
 # Name the netlists of every stage up to the one reached
 named=()

@@ -1,14 +1,20 @@
-# Coyote-TXS late change on the 1 GHz grade, make settings
+# Coyote-TXS 1 GHz grade from the changed RTL, make settings
 
-# The grade whose routed database the change starts from, and whose settings it keeps
-BASE_GRADE := coyote_txs_1ghz
-include flow/$(BASE_GRADE)/grade.mk
+# The grade's synthesis and layout settings
+include flow/coyote_txs_1ghz/grade.mk
 
-# Design description, with the changed copy of the RTL and bench
+# Design description, with the changed copy of the RTL, model and bench
 DESIGN_JSON := designs/coyote_txs_1ghz_eco.json
+SOURCE_COPY := eco-src
+
+# The grade's constraints and pin order
+SDC_GRADE := coyote_txs_1ghz
+
+# The sign-off holds the ports, pins and outline to the grade's final layout
+PIN_REFERENCE_GRADE := coyote_txs_1ghz
+
+# CI places the grade alone, so this level's early run reads its synthesized netlist
+EARLY_FROM_SYNTHESIS := 1
 
 # Suffix of the level's pictures in doc/images
 IMAGE_SUFFIX := _1ghz_eco
-
-# MD5 of the final DEF of release 1.2, which the change must start from
-START_MD5 := 89c0c935d54899174995ffbeac62d4fe

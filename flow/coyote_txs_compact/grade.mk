@@ -13,5 +13,8 @@ SDC_GRADE := coyote_txs
 # The sign-off holds the ports and the pin order to the 800 MHz grade's final layout
 PIN_REFERENCE_GRADE := coyote_txs
 
+# The outline is the derivative's own, so the abstract is compared pin order by pin order
+OWN_OUTLINE := 1
+
 # Suffix of the level's pictures in doc/images
 IMAGE_SUFFIX := _compact
