@@ -54,6 +54,3 @@ EQUIV_X_RULE = if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)
 	then echo "golden_x: dont_care"; else echo "golden_x: free"; fi
 EQUIV_CMD = $(EQUIV) --config job.yaml
 
-# Equivalence of two netlists that keep the same registers, compared register by register
-EQUIV_PAIRED_CMD = $(EQUIV) --top $(DESIGN_TOP) --paired --clock clk --clock db_clk --threads $(THREADS) --wall 1800 \
-	$(addprefix --lib ,$(EQUIV_LIBS)) --report report.json --log equiv.log
