@@ -46,20 +46,20 @@ coyote_txs_1ghz_eco,timed_endpoints,102994
 coyote_txs_1ghz_eco,wire_length_um,946107
 coyote_txs_compact,bench_cycles_per_descriptor,4
 coyote_txs_compact,bench_event_to_eligible_cycles,6
-coyote_txs_compact,cell_area_um2,15099
+coyote_txs_compact,cell_area_um2,15175.5
 coyote_txs_compact,core_area_um2,28289.4
 coyote_txs_compact,die_area_um2,29840.9
 coyote_txs_compact,die_aspect,1.90129
 coyote_txs_compact,excepted_endpoints,148
 coyote_txs_compact,exceptions,13
-coyote_txs_compact,hold_slack_ns,0.011707
+coyote_txs_compact,hold_slack_ns,0.012643
 coyote_txs_compact,max_delays_ns,1.25
 coyote_txs_compact,period_ns,1.25
-coyote_txs_compact,power_mw,48.2061
-coyote_txs_compact,setup_slack_ns,0.095549
-coyote_txs_compact,synth_cells,74176
-coyote_txs_compact,timed_endpoints,103129
-coyote_txs_compact,wire_length_um,882856
+coyote_txs_compact,power_mw,48.3859
+coyote_txs_compact,setup_slack_ns,0.082383
+coyote_txs_compact,synth_cells,74260
+coyote_txs_compact,timed_endpoints,103149
+coyote_txs_compact,wire_length_um,926905
 coyote_txs_eco,bench_cycles_per_descriptor,4
 coyote_txs_eco,bench_event_to_eligible_cycles,6
 coyote_txs_eco,cell_area_um2,14966.6
