@@ -8,8 +8,9 @@ are the sign-off's. Area is the standard-cell area without the SRAMs. Runs r01
 to r13 are of the 800 MHz grade and runs r14 to r32 of the 1 GHz grade, at
 its 1.0 ns period, unless the stage names another. Runs r33 on are release
 1.3's late changes, ``coyote_txs_eco`` (800 MHz) and ``coyote_txs_1ghz_eco``
-(1 GHz), as each row names, and runs r42 on release 1.4's compact derivative,
-``coyote_txs_compact``.
+(1 GHz), as each row names, runs r42 on release 1.4's compact derivative,
+``coyote_txs_compact``, and runs r47 on release 1.5's three levels laid out
+from the changed copy, as each row names.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +438,30 @@ its 1.0 ns period, unless the stage names another. Runs r33 on are release
      - 
      - 
      - 
+   * - r47
+     - 89fa025
+     - 800 MHz level laid out afresh, final (flow)
+     - +59.8 ps (flow)
+     - 0
+     - +12.1 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r47
+     - 89fa025
+     - 1 GHz level laid out afresh, final (flow)
+     - +2.2 ps (flow)
+     - 0
+     - +12.6 ps at FF (flow)
+     - 0
+     - 0
+     - 
+   * - r47
+     - 89fa025
+     - compact derivative laid out afresh, whole sign-off, SIGNOFF PASS
+     - +82.4 ps
+     - 0
+     - +12.64 ps at FF
+     - 0
+     - 0
+     - 15,176 um2
