@@ -13,8 +13,10 @@ with the same pins (section 1 GHz grade). The figures below are the 800 MHz
 grade's and come from run r10, the whole sign-off of release 1.1's routed
 layout, unless a table names another run. Each table names the run that made its figures, and is updated when a
 later run replaces them. Release 1.3 added a late change to both grades
-(section Release 1.3), and release 1.4 a compact derivative of the 800 MHz
-part in a smaller outline (section Release 1.4: compact derivative).
+(section Release 1.3), release 1.4 a compact derivative of the 800 MHz
+part in a smaller outline (section Release 1.4: compact derivative), and
+release 1.5 mends of the function in those three levels, laid out afresh
+(section Release 1.5).
 
 Release 1.5 changes four behaviours of the function, which releases 1.1 to
 1.4 keep as follows. A read or clear of ``ERROR`` can see or clear bit 2 or 3
@@ -789,6 +791,64 @@ What the chip must change:
 The clocks, modes, port budgets, resets, SRAM views, reset sequence and the
 rules for the neighbours are unchanged, and the sections below hold for the
 derivative too, with this section's figures in place of the grades'.
+
+Release 1.5
+-----------
+
+Release 1.5 mends four behaviours of the function (listed at the top of these
+notes) and lays out afresh every level that carries release 1.3's function:
+``coyote_txs_eco`` (800 MHz) and ``coyote_txs_1ghz_eco`` (1 GHz), each with
+its grade's outline, pins, pin order, layers, clocks, modes, port budgets,
+SRAM row and supply straps, and ``coyote_txs_compact`` with release 1.4's
+outline and pins. Nothing at the pins changes: the sign-off holds each
+level's ports, pins and pin order to release 1.1's or 1.2's layout, and
+``make views`` compares the abstracts as before. The frozen grades
+``coyote_txs`` and ``coyote_txs_1ghz`` stay releases 1.1 and 1.2, without
+the mends.
+
+The cells and wires are new, so take every view of a level from its release
+1.5 build, and none from an earlier release. The figures below come from the
+whole sign-off runs of run r48.
+
+.. list-table:: Release 1.5's levels (run r48)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 800 MHz
+     - 1 GHz
+     - compact
+   * - setup at SS, ``func`` and ``shift``
+     - +72.8 ps, +927.5 ps
+     - +1.8 ps, +717.9 ps
+     - +82.4 ps, +949.8 ps
+   * - hold at FF
+     - +11.8 ps
+     - +12.7 ps
+     - +12.6 ps
+   * - clock insertion at SS, port skew
+     - 333 ps, 32.3 ps
+     - 322 ps, 27.0 ps
+     - 333 ps, 21.0 ps
+   * - ``clk`` scan chains 0 to 6, ``db_clk`` chain 7
+     - 2,768, then 2,769 each; 218
+     - 2,768, then 2,769 each; 218
+     - 2,775, 2,775, 2,775, 2,776, 2,775, 2,775, 2,776; 218
+   * - power on the workload at TT (estimate)
+     - 48.47 mW
+     - 60.23 mW
+     - 48.39 mW
+   * - static drop, ``VDD`` (limit 3%)
+     - 1.46%
+     - 1.82%
+     - 1.57%
+
+What the chip must change: the Liberty views, netlist, SPEF and GDS of the
+new layouts; the scan chains' lengths in your test patterns (a chain of odd
+length gives the complement of its last flop at ``scan_out``); and, for
+software, the four behaviours. A driver that wrote an enabled QP's R2T word
+1 with the valid bit and a remaining length of 0 now sees the write rejected,
+with bit 3 of the QP's ``error_flags`` and bit 1 of ``ERROR``.
 
 Pins
 ----

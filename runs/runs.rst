@@ -465,3 +465,39 @@ from the changed copy, as each row names.
      - 0
      - 0
      - 15,176 um2
+   * - r48
+     - f109c3a
+     - 800 MHz level, whole sign-off at the release bars, SIGNOFF PASS
+     - +72.8 ps
+     - 0
+     - +11.77 ps at FF
+     - 0
+     - 0
+     - 14,963 um2
+   * - r48
+     - f109c3a
+     - 1 GHz level, whole sign-off at the release bars, SIGNOFF PASS at the second run
+     - +1.8 ps
+     - 0
+     - +12.72 ps at FF
+     - 0
+     - 0
+     - 15,204 um2
+   * - r48
+     - f109c3a
+     - compact derivative, whole sign-off at the release bars, SIGNOFF PASS
+     - +82.4 ps
+     - 0
+     - +12.64 ps at FF
+     - 0
+     - 0
+     - 15,176 um2
+   * - r49
+     - 87a6b69
+     - CI, 20 of 20 in 1,537 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -43,7 +43,7 @@ coyote_txs_1ghz_eco,power_mw,60.544
 coyote_txs_1ghz_eco,setup_slack_ns,0.008991
 coyote_txs_1ghz_eco,synth_cells,75038
 coyote_txs_1ghz_eco,timed_endpoints,102994
-coyote_txs_1ghz_eco,wire_length_um,946107
+coyote_txs_1ghz_eco,wire_length_um,921397
 coyote_txs_compact,bench_cycles_per_descriptor,4
 coyote_txs_compact,bench_event_to_eligible_cycles,6
 coyote_txs_compact,cell_area_um2,15175.5
@@ -74,4 +74,4 @@ coyote_txs_eco,power_mw,48.3135
 coyote_txs_eco,setup_slack_ns,0.085415
 coyote_txs_eco,synth_cells,74176
 coyote_txs_eco,timed_endpoints,102994
-coyote_txs_eco,wire_length_um,940367
+coyote_txs_eco,wire_length_um,943885
