@@ -53,7 +53,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=reads_beside_builds",
+      "+test=latency +then=reads_beside_builds,stream_beside_acks",
       "+test=core_reset +then=idle_latency",
       "+test=doorbell_reset +then=doorbell_alone,completion_alone",
       "+test=backpressure +then=read_behind_builds",

@@ -657,7 +657,10 @@ round-robin order. Between classes it gives the R2T class up to its weight in
 grants in a row and then the command class up to its weight, and a class with
 no request gives way at once. A granted QP is not granted again in the same
 class until its build has updated its state, unless its state showed at least
-two more PDUs ready in that class. A grant that finds the QP no longer eligible
+two more PDUs ready in that class. With two of its builds in flight in a class,
+a QP can be granted there again from the cycle after the older build updated
+its state, if that update showed at least two more PDUs ready, so one QP alone
+keeps one descriptor in four cycles beside events within the budget. A grant that finds the QP no longer eligible
 when it reaches the pipeline becomes a null build, with no descriptor and no
 weight used.
 

@@ -208,9 +208,24 @@ Requests lag a build by a few cycles. To avoid stale grants, a QP granted in a
 class is masked in that class until its build reaches P3, unless the QP's more
 bit for that class says that at least two more PDUs are ready. With two builds
 of one QP in flight in a class, the QP is masked there anyway. The more bits
-are written by P3 together with the request terms. One QP alone can therefore
-stream one descriptor every four cycles, and a QP with one PDU left does not
-earn a second grant that could only become a null build.
+are written by P3 together with the request terms.
+
+A QP that is masked behind two builds would reach the grant again only two
+cycles after the older build's P3, since its raised request must be sampled
+and resolved. When an event has delayed a build, that wait loses the slot
+that the next grant should make up. So when the older of the two builds
+reaches P3 and its update leaves the QP requesting with its more bit set, the
+arbiter offers the QP again in the next cycle (``follow_valid``,
+``follow_qp`` and ``follow_class``, loaded from ``r2t_follow`` or
+``cmd_follow`` of the eligibility array). The offer counts only where the
+groups resolve no request in that class, so the round robin among several
+QPs is unchanged, and it obeys the tokens and the three-cycle minimum like any
+grant.
+
+One QP alone therefore streams one descriptor every four cycles, also beside
+events that keep within the budget of section Throughput and traffic mix, and
+a QP with one PDU left does not earn a second grant that could only become a
+null build.
 
 Event-to-eligible loop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1224,6 +1239,36 @@ change's scripts (``flow/eco_patch.py``, ``flow/stages/change.tcl``,
 ``flow/change_map.py``) stay in the tree outside the build and CI, and run at
 commit 04eead3, where ``make GRADE=coyote_txs_eco`` still makes release 1.3's
 change.
+
+Release 1.6: grants made up for one streaming QP
+------------------------------------------------
+
+Release 1.6 adds the arbiter's offer of a QP after the older of its two
+builds (section Arbiter and grant pacing). Without it, a QP streaming alone in
+either class loses the slot that an event takes from one of its builds, and
+events 5, 6, 7 or 9 cycles apart, all within the budget, lower its rate to
+4.2 to 5.0 cycles per descriptor (run r50). Two streaming QPs, and events 4
+or 8 cycles apart, give 4.0 with or without it. The change is 9 flops and a
+clock gate in ``txs_arbiter`` and two outputs of ``txs_eligibility``, and it
+touches no other rule: the event-to-eligible loop, the slot order and the
+read and build rules stand as before.
+
+The change is a fifth patch, ``eco/rtl_pacing.patch``, applied to the
+changed copy after release 1.5's. The changed bench has a run for it,
+``stream_beside_acks``, behind ``reads_beside_builds``. One QP streams
+capsules and then the H2CData PDUs of one R2T burst, beside ACKs 5, 6, 7 and 9
+cycles apart, first for another QP and then for itself, and each case must
+put at least 99 descriptors in a window of 400 cycles. A descriptor can leave
+up to two cycles off the four-cycle cadence, so a rate of one in four cycles
+always meets this, and 4.19 cycles per descriptor gives 96. Two planted
+faults in ``make bench-faults`` drop the offer and limit it to the command
+class. The frozen grades ``coyote_txs`` and ``coyote_txs_1ghz`` keep releases
+1.1 and 1.2 and lack the change, as releases 1.1 to 1.5 do.
+
+Every level that carries release 1.5's function takes the change by a new
+layout from the changed copy. An ECO on the routed databases was not tried,
+because the change adds flops and a clock gate and reaches the arbiter's class
+decision, which drives the grant, pointer and turn registers.
 
 Verification
 ------------

@@ -54,7 +54,7 @@ faults=(
   "completion_credit_test_inverted $bench +test=completion_beside_update"
 )
 
-# Faults of the changed copy of the RTL: the late change's and release 1.5's
+# Faults of the changed copy of the RTL: the late change's and those of the later mends
 if [ "$rtl_root" != "." ]; then
   faults+=(
     "eco/dropped_flag_from_tail_writes $bench +test=doorbell_dropped"
@@ -69,6 +69,8 @@ if [ "$rtl_root" != "." ]; then
     "eco/empty_burst_taken $bench +test=empty_h2c_window"
     "eco/blocked_read_after_build $bench +test=read_behind_builds"
     "eco/owed_build_ignored $bench +test=reads_beside_builds"
+    "eco/follow_never_offered $bench +test=stream_beside_acks"
+    "eco/follow_command_class_only $bench +test=stream_beside_acks"
   )
   echo "bench faults: RTL and bench of $design, patches applied in $rtl_root"
 fi
