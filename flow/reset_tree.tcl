@@ -99,7 +99,8 @@ proc build_reset_tree {} {
     set root [[$port_buffer getFirstOutput] getNet]
 
     # Find the sinks below the root through the buffers and inverters that the repairs made, each
-    # with its polarity, and take those cells out
+    # with its polarity, and take those cells out. Repair also sizes an inverter of the chain to a
+    # clock inverter (CKINVDC), which must not end the walk, or the tree is left unbuilt.
     set cells {}
     set sinks {}
     set nets [list $root 0]
@@ -112,9 +113,10 @@ proc build_reset_tree {} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![$inst isDoNotTouch] && ([string match BUF* $master] || [string match INV* $master])} {
+            set inverter [expr {[string match INV* $master] || [string match CKINV* $master]}]
+            if {![$inst isDoNotTouch] && ([string match BUF* $master] || $inverter)} {
                 lappend cells $inst
-                lappend nets [[$inst getFirstOutput] getNet] [expr {[string match INV* $master] ? !$polarity : $polarity}]
+                lappend nets [[$inst getFirstOutput] getNet] [expr {$inverter ? !$polarity : $polarity}]
             } else {
                 lappend sinks [list $iterm $polarity]
             }
@@ -151,6 +153,11 @@ proc build_reset_tree {} {
     }
     puts [format "reset: %d buffers and inverters taken out, %d sinks lead to gate enables, %d to registers" \
         [llength $cells] [dict get $counts gate] [dict get $counts register]]
+
+    # Stop where the walk found no gate, since every level's reset enters clock gate enables
+    if {[dict get $counts gate] == 0} {
+        stop_flow "the walk from $::reset_tree_port reached no clock gate enable"
+    }
 
     # Make a leaf for each tile, kind and polarity, split by position where a tile has too many
     # sinks: a buffer for sinks that took the reset as it is, an inverter for those that took it
