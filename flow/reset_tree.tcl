@@ -15,6 +15,8 @@
 #   reset_tree_leaf_max  most sinks of a leaf buffer: {gate N register N}
 #   reset_tree_cells     cells: {column CELL gate CELL register CELL gate_inverted CELL
 #                        register_inverted CELL}, buffers but for the inverted leaves
+#   reset_tree_through_clock_inverters
+#                        1 to walk through clock inverters too (optional)
 
 # Find a cell's input pin
 proc reset_tree_input {inst} {
@@ -99,8 +101,10 @@ proc build_reset_tree {} {
     set root [[$port_buffer getFirstOutput] getNet]
 
     # Find the sinks below the root through the buffers and inverters that the repairs made, each
-    # with its polarity, and take those cells out. Repair also sizes an inverter of the chain to a
-    # clock inverter (CKINVDC), which must not end the walk, or the tree is left unbuilt.
+    # with its polarity, and take those cells out. Repair also sizes inverters of the chain to clock
+    # inverters (CKINVDC), which end the walk there unless the level passes them. The frozen 1 GHz
+    # grade keeps the walk that built release 1.2, which stopped at one such inverter.
+    set through_clock_inverters [expr {[info exists ::reset_tree_through_clock_inverters] && $::reset_tree_through_clock_inverters}]
     set cells {}
     set sinks {}
     set nets [list $root 0]
@@ -113,7 +117,7 @@ proc build_reset_tree {} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            set inverter [expr {[string match INV* $master] || [string match CKINV* $master]}]
+            set inverter [expr {[string match INV* $master] || ($through_clock_inverters && [string match CKINV* $master])}]
             if {![$inst isDoNotTouch] && ([string match BUF* $master] || $inverter)} {
                 lappend cells $inst
                 lappend nets [[$inst getFirstOutput] getNet] [expr {$inverter ? !$polarity : $polarity}]
