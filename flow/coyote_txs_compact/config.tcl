@@ -62,9 +62,15 @@ set eco_rounds 3
 set eco_setup_margin 5
 set eco_setup_floor 0
 
-# Clock tree: the bound on all skew in ps, and no options beyond the stage script's
+# ECO: a first round sizes cells down for power on the extracted wires, keeping 20 ps of setup
+# slack (power trial A)
+set eco_recover_power 100
+set eco_recover_margin 20
+
+# Clock tree: the bound on all skew in ps, and leaf clusters of up to 30 sinks within 60 um,
+# which build fewer leaves and levels (power trial B)
 set cts_max_skew 40
-set cts_options {}
+set cts_options {-sink_clustering_size 30 -sink_clustering_max_diameter 60}
 
 # Spare groups on a grid of 20 by 10 points over the core, those beside the SRAMs left out, and a
 # scan flop in the groups on a slanted lattice of one point in three

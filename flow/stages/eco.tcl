@@ -39,10 +39,14 @@ proc eco_round {round} {
         dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst]]
     }
 
-    # Repair on the extracted wires
+    # Repair on the extracted wires, or give the spare setup slack to power in a level's first round
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $::eco_setup_margin
+    if {$round eq "power"} {
+        repair_timing -recover_power $::eco_recover_power -setup_margin $::eco_recover_margin
+    } else {
+        repair_timing -setup -setup_margin $::eco_setup_margin
+    }
     repair_timing -hold -hold_margin $::hold_target
 
     # Lock every other cell around the legalization and set it free again after it
@@ -139,6 +143,15 @@ foreach flavour {L SL} {
 # block keeps about 10 ps at FF for it.
 set rounds $eco_rounds
 set hold_target 12.0
+
+# Size the cells down for power where the level asks for it, keeping a setup margin that the
+# later rounds of repair don't need to win back
+if {[info exists eco_recover_power] && $eco_recover_power > 0} {
+    extract_for_timing eco_power
+    report_slack eco_power
+    eco_round power
+}
+
 for {set round 0} {1} {incr round} {
     extract_for_timing eco_$round
     set slack [report_slack eco_$round]
