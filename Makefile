@@ -31,8 +31,8 @@ BENCH_TOP := $(call design_key,["bench"]["top"])
 BENCH_FILES := $(call design_key,["bench"]["files"])
 BENCH_TIMESCALE := $(call design_key,["bench"]["timescale"])
 BENCH_PERIOD_NS := $(call design_key,["clocks"][0]["period_ns"])
-# A floorplan trial (FLOOR_TRIAL=name) adds the settings of $(FLOW_DIR)/trials/name.tcl and builds
-# in a folder of its own, up to global routing
+# A trial (FLOOR_TRIAL=name) adds the settings of $(FLOW_DIR)/trials/name.tcl and builds in a folder
+# of its own; a floorplan trial stops after global routing, a power trial goes on to the final stage
 FLOOR_TRIAL ?=
 BUILD_DIR := build/$(GRADE)$(if $(FLOOR_TRIAL),_trial_$(FLOOR_TRIAL))
 SIGNOFF_CONFIG := signoff/$(GRADE).toml

@@ -62,10 +62,10 @@ set eco_rounds 3
 set eco_setup_margin 5
 set eco_setup_floor 0
 
-# ECO: a first round sizes cells down for power on the extracted wires, keeping 20 ps of setup
-# slack (power trial A)
+# ECO: a first round sizes cells down for power on the extracted wires, keeping 40 ps of setup
+# slack (power trials A and D). With 20 ps it overshot its margin beside this tree and was taken back.
 set eco_recover_power 100
-set eco_recover_margin 20
+set eco_recover_margin 40
 
 # Clock tree: the bound on all skew in ps, and leaf clusters of up to 30 sinks within 60 um,
 # which build fewer leaves and levels (power trial B)
