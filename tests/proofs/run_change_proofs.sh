@@ -15,10 +15,11 @@ shift 2
 limit_s=${PROOF_SECONDS:-1800}
 here=tests/proofs
 
-# New ports of the change, as name, direction and width. A new output is left out of the
-# comparison, and a new input is held at 0, where the changed unit must act as the frozen one.
+# New ports of the changes, as name, direction and width, several joined by semicolons. A new
+# output is left out of the comparison, and a new input is held at 0, where the changed unit must
+# act as the frozen one. The arbiter's offer takes two outputs of the eligibility array.
 declare -A new_ports=(
-  [txs_eligibility]="doorbell_dropped output 1"
+  [txs_eligibility]="doorbell_dropped output 1;r2t_follow output 1;cmd_follow output 1"
   [txs_config]="doorbell_dropped input 1"
 )
 
@@ -144,26 +145,33 @@ for unit in "${units[@]}"; do
   # Check the new port, which only the changed side may have
   ports_of "$dir/frozen.enabled.json" frozen > "$dir/frozen.all_ports"
   ports_of "$dir/changed.enabled.json" changed > "$dir/changed.all_ports"
-  extra=${new_ports[$unit]:-}
-  extra_name=""
-  extra_direction=""
-  if [ -n "$extra" ]; then
+  extras=()
+  IFS=';' read -r -a extras <<< "${new_ports[$unit]:-}"
+  extra_names=""
+  missing=0
+  for extra in "${extras[@]}"; do
     read -r extra_name extra_direction _ <<< "$extra"
     if ! grep -qx "$extra" "$dir/changed.all_ports" || grep -q "^$extra_name " "$dir/frozen.all_ports"; then
       echo "FAIL $unit: the changed unit has no new port '$extra' beside the frozen unit's, see $dir/*.all_ports"
-      failures=$((failures + 1))
-      continue
+      missing=1
+      break
     fi
     if [ "$extra_direction" = input ]; then
       echo "  new input $extra_name held at 0"
     else
       echo "  new output $extra_name left out of the comparison"
     fi
+    extra_names="$extra_names $extra_name"
+  done
+  if [ $missing -ne 0 ]; then
+    failures=$((failures + 1))
+    continue
   fi
 
   # Compare the other ports, scan_en aside, which is held at 0 as in the release proofs
   awk '$1 != "scan_en"' "$dir/frozen.all_ports" > "$dir/frozen.ports"
-  awk -v extra="$extra_name" '$1 != "scan_en" && $1 != extra' "$dir/changed.all_ports" > "$dir/changed.ports"
+  awk -v extras="$extra_names" 'BEGIN { split(extras, names, " "); for (i in names) skip[names[i]] = 1 }
+    $1 != "scan_en" && !($1 in skip)' "$dir/changed.all_ports" > "$dir/changed.ports"
   if ! diff "$dir/frozen.ports" "$dir/changed.ports" > "$dir/ports.diff"; then
     echo "FAIL $unit: the ports differ, see $dir/ports.diff"
     failures=$((failures + 1))
@@ -191,10 +199,13 @@ connect -set scan_en 1'b0
 cd
 YOSYS
   done
-  if [ -n "$extra_name" ]; then
+  if [ ${#extras[@]} -gt 0 ]; then
     echo "cd changed" >> "$dir/miter.ys"
-    echo "delete -port w:$extra_name" >> "$dir/miter.ys"
-    [ "$extra_direction" = input ] && echo "connect -set $extra_name 1'b0" >> "$dir/miter.ys"
+    for extra in "${extras[@]}"; do
+      read -r extra_name extra_direction _ <<< "$extra"
+      echo "delete -port w:$extra_name" >> "$dir/miter.ys"
+      [ "$extra_direction" = input ] && echo "connect -set $extra_name 1'b0" >> "$dir/miter.ys"
+    done
     echo "cd" >> "$dir/miter.ys"
   fi
   cat >> "$dir/miter.ys" <<YOSYS
