@@ -658,19 +658,21 @@ proc clock_of {net} {
 }
 set clock_memo [dict create]
 
-# Input port that drives a net through buffers alone
-proc buffered_port {net} {
+# Input port that drives a net through buffers and inverters, marked ~PORT behind an odd count of
+# inverters, since repair may buffer scan_en with inverter pairs
+proc buffered_port {net {inverted 0}} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
-            return [$bterm getName]
+            return [expr {$inverted ? "~[$bterm getName]" : [$bterm getName]}]
         }
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set input [$inst findITerm A]
             if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                return [buffered_port [$input getNet]]
+                return [buffered_port [$input getNet] [expr {[string match *INV* $master] ? !$inverted : $inverted}]]
             }
         }
     }

@@ -88,6 +88,7 @@ spare_flops_crowded   place  0
 spare_flop_unchained  place  0
 spare_flop_db_chain   place  0
 spare_flop_db_clk     place  0
+spare_flop_enable_inverted place  0
 "
     expectations="$(echo "$expectations" | grep -v -E '^(die_widened|rows_trimmed) +outline ')
 rows_trimmed          outline                FAIL  on the north
@@ -102,6 +103,7 @@ spare_flops_crowded   spare flops            FAIL  regions hold fewer than
 spare_flop_unchained  spare flops in chains  FAIL  on no chain
 spare_flop_db_chain   spare flops in chains  FAIL  on chain 7 (db_clk)
 spare_flop_db_clk     spare flops            FAIL  clocked by db_clk
+spare_flop_enable_inverted spare flops       FAIL  spare_002_flop SE on fault_enable_inverted
 "
 fi
 
