@@ -444,3 +444,9 @@ worst class is still the pipeline's P2 to P3 and its record write data
 (+86.3 to +88.8 ps); the congestion map after global routing of the layout
 itself is ``doc/images/global_route_compact_congestion.png``, equal to trial
 C's.
+
+Release 1.6 keeps this floorplan and adds two settings to the layout for
+power (Coyote-TXS specification, section Release 1.6; run r50). The clock
+tree's leaf clusters take up to 30 sinks within 60 um, which builds fewer
+buffers above the leaves, and the ECO's first round sizes cells down for
+power on the extracted wires while keeping 40 ps of setup slack.

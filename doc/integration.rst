@@ -16,7 +16,8 @@ later run replaces them. Release 1.3 added a late change to both grades
 (section Release 1.3), release 1.4 a compact derivative of the 800 MHz
 part in a smaller outline (section Release 1.4: compact derivative), and
 release 1.5 mends of the function in those three levels, laid out afresh
-(section Release 1.5).
+(section Release 1.5), and release 1.6 a change of the arbiter in the same
+three levels, laid out afresh again (section Release 1.6).
 
 Release 1.5 changes four behaviours of the function, which releases 1.1 to
 1.4 keep as follows. A read or clear of ``ERROR`` can see or clear bit 2 or 3
@@ -28,6 +29,14 @@ next build sends an H2CData PDU with no data. A contended configuration read
 that finds the descriptor FIFO full takes a freed entry only when no build is
 granted, so the read and the events behind it wait for as long as builds keep
 the FIFO full.
+
+Release 1.6 changes the rate of a QP that streams alone beside events. In
+releases 1.1 to 1.5 such a QP loses the slot that an event takes from one of
+its builds, so events 5, 6, 7 or 9 cycles apart, within the budget of one in
+four cycles, lower its rate to between 4.2 and 5.0 cycles per descriptor.
+From release 1.6 it keeps one descriptor in four cycles (Coyote-TXS
+interface, section Scheduling). Two or more streaming QPs keep that rate in
+every release.
 
 Release 1.1
 -----------
@@ -806,11 +815,32 @@ level's ports, pins and pin order to release 1.1's or 1.2's layout, and
 ``coyote_txs`` and ``coyote_txs_1ghz`` stay releases 1.1 and 1.2, without
 the mends.
 
-The cells and wires are new, so take every view of a level from its release
-1.5 build, and none from an earlier release. The figures below come from the
-whole sign-off runs of run r48.
+Release 1.6 lays the same three levels out again (next section), so take
+every view of a level from its release 1.6 build, and none from an earlier
+release.
 
-.. list-table:: Release 1.5's levels (run r48)
+What the chip must change: the Liberty views, netlist, SPEF and GDS of the
+new layouts; the scan chains' lengths in your test patterns (a chain of odd
+length gives the complement of its last flop at ``scan_out``); and, for
+software, the four behaviours. A driver that wrote an enabled QP's R2T word
+1 with the valid bit and a remaining length of 0 now sees the write rejected,
+with bit 3 of the QP's ``error_flags`` and bit 1 of ``ERROR``.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the arbiter so that a QP streaming alone keeps one
+descriptor in four cycles beside events within the budget (listed at the top
+of these notes), and lays out afresh the three levels that carry release
+1.5's function, with the same outlines, pins, pin order, layers, clocks,
+modes, port budgets, SRAM rows and supply straps. The sign-off holds each
+level's ports, pins and pin order to release 1.1's or 1.2's layout as
+before. The frozen grades ``coyote_txs`` and ``coyote_txs_1ghz`` stay
+releases 1.1 and 1.2, without the change.
+
+The figures below come from the whole sign-off runs of run r51.
+
+.. list-table:: Release 1.6's levels (run r51)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -819,36 +849,33 @@ whole sign-off runs of run r48.
      - 1 GHz
      - compact
    * - setup at SS, ``func`` and ``shift``
-     - +72.8 ps, +927.5 ps
-     - +1.8 ps, +717.9 ps
-     - +82.4 ps, +949.8 ps
+     - +67.9 ps, +979.0 ps
+     - +3.9 ps, +667.3 ps
+     - +43.2 ps, +964.0 ps
    * - hold at FF
-     - +11.8 ps
-     - +12.7 ps
+     - +13.2 ps
      - +12.6 ps
+     - +11.6 ps
    * - clock insertion at SS, port skew
-     - 333 ps, 32.3 ps
-     - 322 ps, 27.0 ps
-     - 333 ps, 21.0 ps
+     - 325 ps, 20.5 ps
+     - 323 ps, 22.0 ps
+     - 316 ps, 19.5 ps
    * - ``clk`` scan chains 0 to 6, ``db_clk`` chain 7
-     - 2,768, then 2,769 each; 218
-     - 2,768, then 2,769 each; 218
-     - 2,775, 2,775, 2,775, 2,776, 2,775, 2,775, 2,776; 218
+     - 2,770, 2,770, 2,770, 2,771, 2,770, 2,770, 2,771; 218
+     - 2,770, 2,770, 2,770, 2,771, 2,770, 2,770, 2,771; 218
+     - 2,776, 2,777, 2,777, 2,776, 2,777, 2,777, 2,777; 218
    * - power on the workload at TT (estimate)
-     - 48.47 mW
-     - 60.23 mW
-     - 48.39 mW
+     - 48.15 mW, standard cells 5.57
+     - 60.44 mW
+     - 48.11 mW, standard cells 5.58
    * - static drop, ``VDD`` (limit 3%)
      - 1.46%
-     - 1.82%
-     - 1.57%
+     - 1.80%
+     - 1.56%
 
 What the chip must change: the Liberty views, netlist, SPEF and GDS of the
-new layouts; the scan chains' lengths in your test patterns (a chain of odd
-length gives the complement of its last flop at ``scan_out``); and, for
-software, the four behaviours. A driver that wrote an enabled QP's R2T word
-1 with the valid bit and a remaining length of 0 now sees the write rejected,
-with bit 3 of the QP's ``error_flags`` and bit 1 of ``ERROR``.
+new layouts, and the scan chains' lengths in your test patterns. Nothing
+changes for software.
 
 Pins
 ----

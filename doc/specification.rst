@@ -1270,6 +1270,18 @@ layout from the changed copy. An ECO on the routed databases was not tried,
 because the change adds flops and a clock gate and reaches the arbiter's class
 decision, which drives the grant, pointer and turn registers.
 
+The compact derivative's layout also takes two power settings of its own:
+leaf clusters of up to 30 sinks within 60 um, and a first ECO round that
+sizes cells down for power (``repair_timing -recover_power``) while keeping
+40 ps of setup slack. Four trials of run r50 chose them, judged by the
+sign-off's power check. Together they bring the standard cells from 5.753 mW
+(release 1.5's settings on the new RTL) to 5.584 mW, under release 1.3's
+5.65 mW. The 1 GHz level of the changed copy builds its planned reset tree
+through the clock inverters that repair leaves in the port's chain
+(``reset_tree_through_clock_inverters``). The frozen 1 GHz grade keeps
+release 1.2's walk, which stops at such an inverter, so that it rebuilds
+release 1.2.
+
 Verification
 ------------
 

@@ -4,8 +4,8 @@ r50 Release 1.6: grants made up for one streaming QP, three levels laid out afre
 One QP streaming alone beside events within the budget did not keep one
 descriptor in four cycles. This run found the cause, mended it in the changed
 copy of the RTL (``eco/rtl_pacing.patch``), laid out the three levels that
-carry release 1.5's function afresh, and tried three changes for the compact
-derivative's power. The 800 MHz levels ran at 4 threads and the 1 GHz level
+carry release 1.5's function afresh, and ran four power trials of the compact
+derivative. The 800 MHz levels ran at 4 threads and the 1 GHz level
 at 8, from the build folders of release 1.5.
 
 The defect
@@ -130,7 +130,7 @@ The compact derivative's power
 Release 1.4 set the derivative's power on the workload at TT at most
 release 1.3's 48.31 mW in all and 5.65 mW of standard cells. The layout with
 release 1.5's settings gave 48.290 and 5.753 mW (``signoff run --only
-power``). Two changes were tried, each on a full layout in a trial folder of
+power``). Two changes were tried first, each on a full layout in a trial folder of
 its own (``flow/coyote_txs_compact/trials/power_a.tcl`` and
 ``power_b.tcl``), and judged by the same power check:
 
@@ -187,8 +187,49 @@ its own (``flow/coyote_txs_compact/trials/power_a.tcl`` and
      - +105.5 ps
 
 Both gain, in different groups: A on the repair buffers and leakage, B on
-the tree above the leaves and on hold buffers. The level takes both (the
-third attempt), in its own settings.
+the tree above the leaves and on hold buffers. The third attempt, C, took
+both into the level's own settings and gave 48.180 and 5.653 mW, 0.003 mW
+over the bar: beside B's tree the power round overshot its margin and was
+taken back, so only B's gain stood::
 
-Not run here: the release bars on any level (run r51), and a power figure of
-the two grade levels beyond the 800 MHz level's 48.152 mW.
+  [INFO RSZ-9930] The repair is taken back (WNS 18.703, TNS -2.9, area -0.9%):
+  it saved no area, or it cost slack.
+
+Trial D (``power_d.tcl``) keeps 40 ps in the power round on top of C. The
+round is kept (13,282 nets routed again), setup ends at +34.5 ps in the
+flow, and the power check reads 48.111 mW in all and 5.584 mW of standard
+cells, under both bars:
+
+.. list-table:: Trials C and D, mW
+   :header-rows: 1
+
+   * - Group
+     - C
+     - D
+   * - clock leaf and upper buffers
+     - 1.279
+     - 1.277
+   * - timing repair buffers
+     - 0.687
+     - 0.654
+   * - other combinational cells
+     - 1.246
+     - 1.230
+   * - leakage
+     - 0.178
+     - 0.162
+   * - standard cells
+     - 5.653
+     - 5.584
+   * - in all
+     - 48.180
+     - 48.111
+   * - setup at SS, flow
+     - +105.3 ps
+     - +34.5 ps
+
+The level takes D's settings (commit cab69ac) and is laid out with them for
+its sign-off (run r51).
+
+Not run here: the release bars on any level (run r51). Each trial was judged
+by the power check alone, with the flow's own timing.

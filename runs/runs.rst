@@ -9,8 +9,8 @@ to r13 are of the 800 MHz grade and runs r14 to r32 of the 1 GHz grade, at
 its 1.0 ns period, unless the stage names another. Runs r33 on are release
 1.3's late changes, ``coyote_txs_eco`` (800 MHz) and ``coyote_txs_1ghz_eco``
 (1 GHz), as each row names, runs r42 on release 1.4's compact derivative,
-``coyote_txs_compact``, and runs r47 on release 1.5's three levels laid out
-from the changed copy, as each row names.
+``coyote_txs_compact``, runs r47 on release 1.5's three levels laid out
+from the changed copy, and runs r50 on release 1.6's, as each row names.
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +495,96 @@ from the changed copy, as each row names.
    * - r49
      - 87a6b69
      - CI, 20 of 20 in 1,537 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r50
+     - a040c4e
+     - 800 MHz level, final stage (flow)
+     - +53.6 ps
+     - 0
+     - +13.1 ps at FF
+     - 0
+     - 0
+     - 14,805 um2
+   * - r50
+     - a040c4e
+     - 1 GHz level, final stage (flow); reset tree not built
+     - -3.5 ps
+     - -26.9 ps
+     - +12.1 ps at FF
+     - 0
+     - 0
+     - 
+   * - r50
+     - 1c5f038
+     - 1 GHz level, final stage (flow), reset tree mended
+     - +1.4 ps
+     - 0
+     - +12.5 ps at FF
+     - 0
+     - 0
+     - 15,069 um2
+   * - r50
+     - a040c4e
+     - compact derivative, final stage (flow), release 1.5's settings; 5.753 mW of standard cells
+     - +58.7 ps
+     - 0
+     - +13.6 ps at FF
+     - 0
+     - 0
+     - 
+   * - r50
+     - 9c275fe
+     - compact power trials A, B, C (flow): 5.708, 5.652, 5.653 mW
+     - +19.4, +105.5, +105.3 ps
+     - 0
+     - +12.6, +12.1, +12.1 ps
+     - 0
+     - 0
+     - 
+   * - r50
+     - cab69ac
+     - compact power trial D (flow): 5.584 mW
+     - +34.5 ps
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+   * - r51
+     - 9c275fe
+     - 800 MHz level, whole sign-off at the release bars, SIGNOFF PASS at the second run
+     - +67.9 ps
+     - 0
+     - +13.22 ps at FF
+     - 0
+     - 0
+     - 14,805 um2
+   * - r51
+     - 9c275fe
+     - 1 GHz level, whole sign-off at the release bars, SIGNOFF PASS
+     - +3.9 ps
+     - 0
+     - +12.59 ps at FF
+     - 0
+     - 0
+     - 15,069 um2
+   * - r51
+     - cab69ac
+     - compact derivative, whole sign-off at the release bars, SIGNOFF FAIL on record alone
+     - +43.2 ps
+     - 0
+     - +11.6 ps at FF
+     - 0
+     - 0
+     - 
+   * - r52
+     - cab69ac
+     - CI, 19 of 20 in 1,987 s (change-proofs failed)
      - 
      - 
      - 

@@ -11,12 +11,14 @@ SRAMs in two speed grades: release 1.1's grade at 800 MHz, and since release
 a dropped-doorbell flag to both grades by a late change (ECO) on their routed
 databases, and release 1.4 a compact derivative of the 800 MHz part, 20%
 smaller, with spare cells. Release 1.5 mends four points of the function and
-lays out the three levels that carry it afresh.
+lays out the three levels that carry it afresh, and release 1.6 has a QP that
+streams alone keep one descriptor in four cycles beside events, in the same
+three levels, laid out afresh again.
 
 ![Routed layout of coyote_txs_eco](doc/images/layout_eco.png)
 
-Routed layout of the 800 MHz level of release 1.5, `coyote_txs_eco`, run r47
-(commit 7b805a5), supply wires hidden. The eight SRAMs sit flush with the
+Routed layout of the 800 MHz level of release 1.6, `coyote_txs_eco`, run r50
+(layout of commit 9c275fe), supply wires hidden. The eight SRAMs sit flush with the
 south edge as four mirrored pairs, with the event and descriptor pins along
 that edge.
 
@@ -30,12 +32,133 @@ Release 1.0's RTL was frozen at commit fc0514a, and its netlist fixed the
 outline at a die of 270.918 x 137.700 um (37,305 um2, 1.97:1) at 53% starting
 utilization.
 
+## Release 1.6: grants made up for one streaming QP
+
+![Routed layout of coyote_txs_compact, release 1.6](doc/images/layout_compact_pacing.png)
+
+Routed layout of the compact derivative of release 1.6, run r50 (settings of
+commit 9c275fe), supply wires hidden.
+
+In releases 1.1 to 1.5 a QP that streams alone loses the slot that an event
+takes from one of its builds: with two of its builds in flight it is masked
+until the older one's P3, and its raised request is then sampled and
+resolved two cycles late. Events 5, 6, 7 or 9 cycles apart, each within the
+budget of one in four cycles, lowered its rate to 5.0, 4.5, 4.2 and 4.5
+cycles per descriptor, in both classes and with the events for that QP or
+another. Release 1.6 has the arbiter offer the QP again in the cycle after
+that P3 when the update leaves it requesting with its more bit set; any QP
+that the groups resolve goes first, and the tokens and the three-cycle
+minimum still pace every grant ([specification](doc/specification.rst),
+sections Arbiter and grant pacing and Release 1.6; [interface](doc/interface.rst),
+section Scheduling). One QP alone now keeps 4.00 cycles per descriptor at
+every event spacing of 4 or more; two or more streaming QPs kept that rate
+before and keep it now (run r50).
+
+The change is `eco/rtl_pacing.patch`, applied to the changed copy after
+release 1.5's patches, with the bench run `stream_beside_acks`
+(`eco/tb_pacing.patch`), which fails on release 1.5's RTL and passes with the
+change, and two planted faults. The three levels that carry release 1.5's
+function carry it, each laid out afresh from the changed copy: no ECO was
+tried, since the change adds flops and a clock gate in the arbiter's class
+decision. Releases 1.1 to 1.5 and the frozen grades `coyote_txs` and
+`coyote_txs_1ghz` do not carry it; main still rebuilds the frozen grades as
+releases 1.1 and 1.2 (their clock tree and ECO stages ran again on the
+changed scripts in run r51 and gave the same databases, final DEFs
+b3df0475... and 89c0c935...).
+
+Two flow changes came with the layouts (run r50):
+
+- The 1 GHz level's first layout missed by 3.5 ps on reset paths into clock
+  gate enables. Its planned reset tree had not been built, because repair had
+  sized an inverter of the port's chain to a clock inverter, which the tree's
+  walk took for a sink. The walk passes clock inverters where a level sets
+  `reset_tree_through_clock_inverters` (the 1 GHz level of the changed copy),
+  and the stage stops when the walk reaches no gate enable. Release 1.2's
+  placement stops its walk the same way (97 of about 351 gate enables reached),
+  and the frozen grade keeps it so that it rebuilds release 1.2.
+- The compact derivative's clock tree takes leaf clusters of up to 30 sinks
+  within 60 um, and its ECO gives setup slack beyond 20 ps to power
+  (`repair_timing -recover_power`) in a first round, two of the three power
+  trials of run r50.
+
+The three levels are signed off at the release bars, one whole run at a
+time, with each level's views and own checks beside the next run (run r51):
+the 1 GHz level and the 800 MHz level on the layouts of commit 9c275fe, and
+the compact derivative on those of commit cab69ac. The 800 MHz and 1 GHz levels end in SIGNOFF PASS with 30 checks each. The compact derivative passes 29 checks and fails `record` alone: its power round leaves setup at +43.2 ps, against the +82.4 ps that release 1.5 recorded, 25 ps off, and no run recorded the figure anew before this release (open item 10). The
+first release run of the 800 MHz level failed only `record`, on release
+1.3's synthesized cells and wire length; each level's size, placement and
+routing figures were recorded anew in a run of their own, and the 800 MHz
+level was signed off again. Nothing stands in the pending list. The compact derivative now meets its power bars: 48.11 mW in all and 5.584 mW of standard cells, against 48.31 and 5.65 mW.
+
+| Target | Specification | 800 MHz (`coyote_txs_eco`) | 1 GHz (`coyote_txs_1ghz_eco`) | compact (`coyote_txs_compact`) | Run, commit | Status |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at the release bars, each level's locked limits | SIGNOFF PASS with `--release`, 30 checks, record 17 of 17 (second run) | SIGNOFF PASS with `--release`, 30 checks, record 17 of 17 | SIGNOFF FAIL with `--release` on `record` alone: 29 checks passed, record 17 of 18 (setup slack 43.2 ps against the recorded 82.4 ps, within 25 ps) | r51 | 800 MHz and 1 GHz closed; compact **open** (open item 10) |
+| One QP beside sparse events | 4.0 cycles per descriptor with events 5, 6, 7 and 9 cycles apart | `stream_beside_acks`: 16 of 16 cases at 99 or 100 descriptors in 400 cycles (release 1.5's RTL: 80 to 96, fails); 24 of 24 planted faults caught | the same bench, also at 1.0 ns | the same bench | r50, a040c4e | met |
+| Setup at SS with 5% OCV, `func` and `shift` | no negative slack (1.25 ns; 1.00 ns at 1 GHz) | +67.9 ps, +979.0 ps | +3.9 ps, +667.3 ps | +43.2 ps, +964.0 ps | r51 | met |
+| Hold at FF | no negative slack, repaired to 12 ps | +13.2 ps | +12.6 ps | +11.6 ps | r51 | met |
+| Power on the workload at TT | grades recorded; compact at most 48.31 mW in all and 5.65 mW of standard cells (release 1.3) | 48.15 mW, standard cells 5.57 | 60.44 mW, standard cells 7.51 | 48.11 mW, standard cells 5.58 | r51 | recorded; compact met |
+| Static drop, 3 mW for each SRAM (3.75 mW at 1 GHz) | at most 3% per rail | 1.46% | 1.80% | 1.56% | r51 | met, estimate |
+| Clock slew at TT, port skew | 60 ps; 62.5 ps (50 ps at 1 GHz) | 23.9 ps, 20.5 ps | 25.0 ps, 22.0 ps | 25.2 ps, 19.5 ps | r51 | met |
+| Throughput, latency | at most 4.0 cycles per descriptor, 6 cycles event to eligible | 4.00, 6 | 4.00, 6 (bench at 1.0 ns) | 4.00, 6 | r51 | met in RTL simulation |
+| Bench, coverage, mutants | every entry passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 entries (28 runs), 100% of 678 lines and 267 branches, 28 of 30 and 18 of 20 | the same | the same | r51 | met; the runs took 47 to 67 s in all (open item 2) |
+| Ports, pins, outline | held to release 1.1's (1 GHz: release 1.2's) final layout; abstract equal to release 1.0's | `frozen` 4 of 4; abstract's size, origin and 489 pins equal to release 1.0's; 8 views, 18 files read back | `frozen` 4 of 4; the same | `frozen` 2 of 2 (ports, pin order); views passed | r51 | met |
+| Own checks | floorplan and scan check, no 256x128 SRAM, scan shift, four-state reset, SLVT share | 16 of 16 items (SLVT 0.6%), none in 51 netlists, 8 of 8 chains, no unknown output, 7 of 7 fault runs | 16 of 16 items (SLVT 10.2%), none in 47 netlists, 8 of 8 chains, no unknown output, 7 of 7 fault runs | 21 of 21 items after the check was mended (first run: spare flops item failed, open item 10), none in the netlists, 8 of 8 chains, no unknown output, 7 of 7 fault runs | r51 | met |
+| Frozen grades | releases 1.1 and 1.2 rebuilt byte for byte | clock tree and ECO stages run again on the changed scripts; final DEF b3df0475... | the same; final DEF 89c0c935... | | r51 | met |
+| CI | passes on a fresh clone with `HOME` unset, about 20 minutes | 19 of 20 steps on a fresh clone with `HOME` unset; `change-proofs` stopped at the eligibility array's new outputs. Mended at d4e14ca, where `make change-proofs` proves both units; no whole CI run after it | | | r52, cab69ac | **open** (open item 9) |
+
+Open items of release 1.6:
+
+1. The 1 GHz level's setup margin is +3.9 ps, on the grade's binding class,
+   `rst_n` into clock gate enables, now through a planned reset tree.
+   Release 1.2's open item on that path stands.
+2. The bench's runs took 47 to 67 s in all in the release sign-offs,
+   which ran beside other runs, against the 40 s that the design description
+   gives; the sign-off notes that this slows its gate-level and mutant
+   checks, and passes.
+3. `stream_beside_acks` holds each case to 99 descriptors in 400 cycles.
+   Spacings of 6 and 9 cycles give exactly 99, so a change that moves the
+   cadence by a cycle more would fail at a true 4.0, and a loss of one
+   descriptor in a window (about 4.04 cycles per descriptor) would pass. It
+   covers ACKs at spacings 5, 6, 7 and 9 alone, with no R2T or
+   configuration events and no backpressure. A probe (run r50) gave 4.00 at
+   spacings 4, 8, 10, 11 and 13 as well.
+4. The reference model fails, rather than decides, a write to an enabled
+   QP's R2T word 1 whose outcome depends on the pipeline; no run makes one
+   (carried from release 1.5).
+5. Mutant survivors 20, 22, 94 and 107 of the new draw are release 1.5's 20, 22, 94 and 106. On the changed copy, release 1.1's proofs of all four passed again (run r51: 20 and 22 in 65 s, 94 in 262 s, 107 with its second step in 2,044 s, over `make mutant-proofs-changed`'s 1,800 s limit, so that target leaves no margin; the run used 3,000 s).
+6. Noticed and left alone: the frozen 1 GHz grade's reset tree, as release
+   1.2 built it, reaches 97 of its 351 or so gate enables, because its walk
+   stops at a clock inverter; the rest keep the repairs' chains. Mending it
+   would change release 1.2's database.
+7. The compact derivative's spares are unused, and no metal-only fix has been
+   made. Release 1.4's other open items on the derivative (feed alignment,
+   channel width and densities) and the grades' carried items (typical-only
+   SRAM view, one extraction, 4 `db_clk` reset cycles) stand.
+8. No fresh-clone rebuild of the three levels was run for this release.
+9. CI on a fresh clone of commit cab69ac with `HOME` unset passed 19 of 20
+   steps (run r52): `change-proofs` stopped at the port compare, since the
+   eligibility array now drives the arbiter's two offer outputs. The proof
+   now leaves them out (commit d4e14ca), and `make change-proofs` proves both
+   units and fails both fault patches; no whole CI run followed the mend.
+10. The compact derivative is not signed off: its release run failed
+    `record` alone, on the setup slack that release 1.5 recorded (+82.4 ps;
+    the power round leaves +43.2 ps). Recording the figure anew in a run of
+    its own and a second release run remain to be made. Its own floorplan
+    check first failed the spare flops item on `scan_en`'s inverter pairs;
+    the check now follows inverters with their polarity and passes 21 of 21,
+    and the fault run added for it (an inverted spare enable) had not ended
+    when this release was written.
+
 ## Release 1.5: mended event order, data length and reads
 
 ![Routed layout of coyote_txs_1ghz_eco](doc/images/layout_1ghz_eco.png)
 
-Routed layout of the 1 GHz level of release 1.5, `coyote_txs_1ghz_eco`, run
-r47 (commit 7b805a5), supply wires hidden.
+Routed layout of the 1 GHz level of release 1.6, `coyote_txs_1ghz_eco`, run
+r50 (layout of commit 9c275fe), supply wires hidden.
+
+This section gives release 1.5 as run r48 signed it off; release 1.6 lays
+the same three levels out again, and its section above gives their present
+figures.
 
 Release 1.5 mends four points of the function that every earlier release
 shows at its ports ([interface](doc/interface.rst), sections Global
@@ -99,7 +222,7 @@ of the three levels was run for this release.
 
 Open items of release 1.5:
 
-1. The compact derivative's power misses release 1.3's bars: 48.39 mW in
+1. (Met in release 1.6.) The compact derivative's power misses release 1.3's bars: 48.39 mW in
    all against 48.31 mW, and 5.90 mW of standard cells against 5.65 mW
    (release 1.4 read 48.21 and 5.688 mW). Against release 1.4's layout the
    clock tree above the leaves grew by 0.106 mW and the leaves by 0.037 mW,
@@ -140,7 +263,7 @@ Open items of release 1.5:
    proof passed, its second step in 1,508 s, so `make mutant-proofs-changed`
    leaves that step little margin under its 1,800 s. Survivors 20 and 22 are the arbiter's,
    decided by release 1.1's proofs.
-7. Noticed and left alone: with a single streaming QP, events spaced 5, 6, 7
+7. (Mended in release 1.6.) Noticed and left alone: with a single streaming QP, events spaced 5, 6, 7
    or 9 cycles apart lower the rate to 4.99, 4.50, 4.20 and 4.50 cycles per
    descriptor, before and after the mend, so the specification's "one QP
    alone can stream one descriptor every four cycles" holds only with no
@@ -504,6 +627,25 @@ Open items:
 
 ## Releases
 
+Release 1.6 is the commit that records run r51, the first after d4e14ca
+(section [Release 1.6](#release-16-grants-made-up-for-one-streaming-qp)). It
+changes the arbiter in the three levels with release 1.5's function and lays
+them out afresh; the frozen grades stay as releases 1.1 and 1.2 built them
+(their clock tree and ECO stages ran again in run r51 and gave the same
+databases). What changed besides the levels' own files:
+
+- `eco/rtl_pacing.patch` and `eco/tb_pacing.patch`, applied after release
+  1.5's patches, with the bench run `stream_beside_acks` and two planted
+  faults.
+- The reset tree walks through clock inverters where a level sets
+  `reset_tree_through_clock_inverters`, and the clock tree stage stops when
+  the walk reaches no clock gate enable.
+- The ECO stage can give a first round to power (`eco_recover_power`,
+  `eco_recover_margin`), which only the compact derivative sets; the
+  derivative also takes wider leaf clusters, and its power trials are
+  `FLOOR_TRIAL` settings that run to the final stage.
+- The change proofs take several new ports of a unit.
+
 Release 1.5 is commit 2174eaa; the commit after it changes only this README. It mends four points of the function
 in the three levels with release 1.3's function and lays them out afresh
 (section [Release 1.5](#release-15-mended-event-order-data-length-and-reads));
@@ -639,9 +781,11 @@ an early sign-off run on the placed DEF. For the compact derivative it runs
 the flow through placement, then its floorplan check with its fault runs, and
 its early sign-off run on the placed DEF. Each step logs into `build/ci`, and
 the run ends with a line `N passed, N failed` over 20 steps. The last CI run, on a fresh clone of commit
-87a6b69 with `HOME` unset, passed 20 of 20 steps in 1,537 s beside a whole
-sign-off on the same machine (run r49); the function step, with the mutant
-check, was the longest.
+cab69ac with `HOME` unset, passed 19 of 20 steps in 1,987 s beside a whole
+sign-off and layouts on the same machine (run r52): `change-proofs` failed on
+the eligibility array's new outputs, which commit d4e14ca leaves out of the
+proof, and no whole CI run followed. The run before it, on commit 87a6b69,
+passed 20 of 20 in 1,537 s (run r49).
 
 `make` builds the 800 MHz grade's layout to GDS, `make
 GRADE=coyote_txs_1ghz` the 1 GHz grade's, `make GRADE=coyote_txs_eco` or
