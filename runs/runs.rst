@@ -575,7 +575,7 @@ from the changed copy, and runs r50 on release 1.6's, as each row names.
      - 15,069 um2
    * - r51
      - cab69ac
-     - compact derivative, whole sign-off at the release bars, SIGNOFF FAIL on record alone
+     - compact derivative, whole sign-off at the release bars, SIGNOFF PASS at the second run
      - +43.2 ps
      - 0
      - +11.6 ps at FF

@@ -52,11 +52,11 @@ coyote_txs_compact,die_area_um2,29840.9
 coyote_txs_compact,die_aspect,1.90129
 coyote_txs_compact,excepted_endpoints,148
 coyote_txs_compact,exceptions,13
-coyote_txs_compact,hold_slack_ns,0.012643
+coyote_txs_compact,hold_slack_ns,0.011552
 coyote_txs_compact,max_delays_ns,1.25
 coyote_txs_compact,period_ns,1.25
 coyote_txs_compact,power_mw,48.3859
-coyote_txs_compact,setup_slack_ns,0.082383
+coyote_txs_compact,setup_slack_ns,0.043222
 coyote_txs_compact,synth_cells,72503
 coyote_txs_compact,timed_endpoints,103149
 coyote_txs_compact,wire_length_um,853184

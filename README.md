@@ -84,7 +84,7 @@ Two flow changes came with the layouts (run r50):
 The three levels are signed off at the release bars, one whole run at a
 time, with each level's views and own checks beside the next run (run r51):
 the 1 GHz level and the 800 MHz level on the layouts of commit 9c275fe, and
-the compact derivative on those of commit cab69ac. The 800 MHz and 1 GHz levels end in SIGNOFF PASS with 30 checks each. The compact derivative passes 29 checks and fails `record` alone: its power round leaves setup at +43.2 ps, against the +82.4 ps that release 1.5 recorded, 25 ps off, and no run recorded the figure anew before this release (open item 10). The
+the compact derivative on those of commit cab69ac. The 800 MHz and 1 GHz levels end in SIGNOFF PASS with 30 checks each. The compact derivative ends in SIGNOFF PASS with 30 checks at its second release run: the first failed `record` alone, since its power round leaves setup at +43.2 ps against the +82.4 ps that release 1.5 recorded, and the slack figures were recorded anew in a run of their own. The
 first release run of the 800 MHz level failed only `record`, on release
 1.3's synthesized cells and wire length; each level's size, placement and
 routing figures were recorded anew in a run of their own, and the 800 MHz
@@ -92,7 +92,7 @@ level was signed off again. Nothing stands in the pending list. The compact deri
 
 | Target | Specification | 800 MHz (`coyote_txs_eco`) | 1 GHz (`coyote_txs_1ghz_eco`) | compact (`coyote_txs_compact`) | Run, commit | Status |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at the release bars, each level's locked limits | SIGNOFF PASS with `--release`, 30 checks, record 17 of 17 (second run) | SIGNOFF PASS with `--release`, 30 checks, record 17 of 17 | SIGNOFF FAIL with `--release` on `record` alone: 29 checks passed, record 17 of 18 (setup slack 43.2 ps against the recorded 82.4 ps, within 25 ps) | r51 | 800 MHz and 1 GHz closed; compact **open** (open item 10) |
+| Sign-off | SIGNOFF PASS at the release bars, each level's locked limits | SIGNOFF PASS with `--release`, 30 checks, record 17 of 17 (second run) | SIGNOFF PASS with `--release`, 30 checks, record 17 of 17 | SIGNOFF PASS with `--release`, 30 checks, record 18 of 18 (second run) | r51 | closed |
 | One QP beside sparse events | 4.0 cycles per descriptor with events 5, 6, 7 and 9 cycles apart | `stream_beside_acks`: 16 of 16 cases at 99 or 100 descriptors in 400 cycles (release 1.5's RTL: 80 to 96, fails); 24 of 24 planted faults caught | the same bench, also at 1.0 ns | the same bench | r50, a040c4e | met |
 | Setup at SS with 5% OCV, `func` and `shift` | no negative slack (1.25 ns; 1.00 ns at 1 GHz) | +67.9 ps, +979.0 ps | +3.9 ps, +667.3 ps | +43.2 ps, +964.0 ps | r51 | met |
 | Hold at FF | no negative slack, repaired to 12 ps | +13.2 ps | +12.6 ps | +11.6 ps | r51 | met |
@@ -102,7 +102,7 @@ level was signed off again. Nothing stands in the pending list. The compact deri
 | Throughput, latency | at most 4.0 cycles per descriptor, 6 cycles event to eligible | 4.00, 6 | 4.00, 6 (bench at 1.0 ns) | 4.00, 6 | r51 | met in RTL simulation |
 | Bench, coverage, mutants | every entry passes, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 entries (28 runs), 100% of 678 lines and 267 branches, 28 of 30 and 18 of 20 | the same | the same | r51 | met; the runs took 47 to 67 s in all (open item 2) |
 | Ports, pins, outline | held to release 1.1's (1 GHz: release 1.2's) final layout; abstract equal to release 1.0's | `frozen` 4 of 4; abstract's size, origin and 489 pins equal to release 1.0's; 8 views, 18 files read back | `frozen` 4 of 4; the same | `frozen` 2 of 2 (ports, pin order); views passed | r51 | met |
-| Own checks | floorplan and scan check, no 256x128 SRAM, scan shift, four-state reset, SLVT share | 16 of 16 items (SLVT 0.6%), none in 51 netlists, 8 of 8 chains, no unknown output, 7 of 7 fault runs | 16 of 16 items (SLVT 10.2%), none in 47 netlists, 8 of 8 chains, no unknown output, 7 of 7 fault runs | 21 of 21 items after the check was mended (first run: spare flops item failed, open item 10), none in the netlists, 8 of 8 chains, no unknown output, 7 of 7 fault runs | r51 | met |
+| Own checks | floorplan and scan check, no 256x128 SRAM, scan shift, four-state reset, SLVT share | 16 of 16 items (SLVT 0.6%), none in 51 netlists, 8 of 8 chains, no unknown output, 7 of 7 fault runs | 16 of 16 items (SLVT 10.2%), none in 47 netlists, 8 of 8 chains, no unknown output, 7 of 7 fault runs | 21 of 21 items after the check was mended (first run: spare flops item failed on `scan_en`'s inverter pairs), none in the netlists, 8 of 8 chains, no unknown output, 7 of 7 fault runs | r51 | met |
 | Frozen grades | releases 1.1 and 1.2 rebuilt byte for byte | clock tree and ECO stages run again on the changed scripts; final DEF b3df0475... | the same; final DEF 89c0c935... | | r51 | met |
 | CI | passes on a fresh clone with `HOME` unset, about 20 minutes | 19 of 20 steps on a fresh clone with `HOME` unset; `change-proofs` stopped at the eligibility array's new outputs. Mended at d4e14ca, where `make change-proofs` proves both units; no whole CI run after it | | | r52, cab69ac | **open** (open item 9) |
 
@@ -140,14 +140,11 @@ Open items of release 1.6:
    eligibility array now drives the arbiter's two offer outputs. The proof
    now leaves them out (commit d4e14ca), and `make change-proofs` proves both
    units and fails both fault patches; no whole CI run followed the mend.
-10. The compact derivative is not signed off: its release run failed
-    `record` alone, on the setup slack that release 1.5 recorded (+82.4 ps;
-    the power round leaves +43.2 ps). Recording the figure anew in a run of
-    its own and a second release run remain to be made. Its own floorplan
-    check first failed the spare flops item on `scan_en`'s inverter pairs;
-    the check now follows inverters with their polarity and passes 21 of 21,
-    and the fault run added for it (an inverted spare enable) had not ended
-    when this release was written.
+10. The compact derivative's floorplan check first failed its spare flops
+    item, because repair had buffered `scan_en` to ten spare flops through
+    inverter pairs that the check did not follow. The check now follows
+    inverters with their polarity (21 of 21 items), and a new fault run, an
+    inverted spare enable, fails as it should (42 of 42 fault runs).
 
 ## Release 1.5: mended event order, data length and reads
 
@@ -627,7 +624,7 @@ Open items:
 
 ## Releases
 
-Release 1.6 is the commit that records run r51, the first after d4e14ca
+Release 1.6 is the commit that records the compact derivative's second release run of run r51, the last of those after d4e14ca
 (section [Release 1.6](#release-16-grants-made-up-for-one-streaming-qp)). It
 changes the arbiter in the three levels with release 1.5's function and lays
 them out afresh; the frozen grades stay as releases 1.1 and 1.2 built them
